@@ -1,0 +1,43 @@
+{
+  "top": "kerria_icu",
+  "files": [
+    "rtl/icu_pkg.sv",
+    "rtl/icu_sram_256x64.sv",
+    "rtl/icu_clock_gate.sv",
+    "rtl/icu_reset_sync.sv",
+    "rtl/icu_input_stage.sv",
+    "rtl/icu_window_lookup.sv",
+    "rtl/icu_match_cell.sv",
+    "rtl/icu_select_top2.sv",
+    "rtl/icu_arbiter.sv",
+    "rtl/icu_pt_lookup.sv",
+    "rtl/icu_output_stage.sv",
+    "rtl/icu_axi_slave.sv",
+    "rtl/icu_regs.sv",
+    "rtl/icu_table_loader.sv",
+    "rtl/icu_control.sv",
+    "rtl/kerria_icu.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.98, "target_ns": 0.98},
+    {"port": "s_axi_aclk", "period_ns": 1.96, "target_ns": 1.96}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "s_axi_aresetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kerria_icu_tb",
+    "files": ["tb/icu_model_pkg.sv", "tb/kerria_icu_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": []
+  },
+  "spec": "doc/spec.rst",
+  "model": "tb/icu_model_pkg.sv",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/kerria_icu.sdc"]},
+  "goal": {"figure": "bench_frames_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["Simulation of the CSC Track Finder (CSC Sector Processor Review, July 1999)", "Status of the CSC Track-Finder"]}
+}

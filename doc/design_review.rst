@@ -1,0 +1,128 @@
+=============
+Design review
+=============
+
+The plan was reviewed twice before design work, by working concrete cases
+through it. Findings R1 to R9 come from the first review and S1 to S5 from the
+second. Each row gives the failing case, the fix now in the specification, and
+the bench run or flow step that covers it. Bench runs are runs of
+``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 30 23
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Lane 1's gated registers still hold an older frame's claim on a segment
+       when its candidate is absent, so it beats the valid lane 0 for that
+       segment and a false conflict is counted. After reset the gated
+       registers are unknown.
+     - serious
+     - A valid bit per lane in ungated flops with reset, from MA to OUT,
+       qualifies every claim, fallback, count and output field.
+     - r1_stale, xcheck (planned)
+   * - R2
+     - An AXI reset alone returns the request toggle to 0 while the core's
+       copy stays 1, so the core replays the last table write with stale
+       payload. A core reset alone replays in the other direction.
+     - serious
+     - Both ends of every toggle pair are held at 0 while either reset is
+       seen in that end's domain, and the core checks LOAD_READY before it
+       acts on a table command.
+     - reset_core, reset_axi (planned)
+   * - R3
+     - A base closed with 20 ps of margin leaves paths with 20 to 39 ps of
+       slack failing at 0.941 ns, about 10% of the instances, against the
+       ECO limit of 4%. A spare selection edge would be an RTL change after
+       freeze.
+     - serious
+     - All implementation steps aim at 0.941 ns from the first run and the base is signed
+       off at 0.980 ns. The SA/SB choice is made at 0.941 ns before RTL
+       freeze.
+     - placed timing at 0.941 ns in runs/, the ECO's touched-instance count
+       (planned)
+   * - R4
+     - Writing pT entry 7 alone commits it with a stale low half, so entry 6
+       takes another entry's codes. The macro has no write mask.
+     - moderate
+     - Each table write is a read-modify-write of the word from lane 0's
+       copy, merged by WSTRB and written to every copy.
+     - table_rmw (planned)
+   * - R5
+     - A read-back of one word and the commit of another meet on the single
+       macro port in one cycle, so one of them is lost.
+     - moderate
+     - Accesses are served one at a time, and a read that becomes ready with
+       a write is served after it.
+     - rw_collide (planned)
+   * - R6
+     - With six valid candidates and five lanes, candidate 5 passes through
+       without its input pT class, so the sorter cannot rank it.
+     - moderate
+     - The combined candidate carries the input pT class, with pT code and
+       quality 0 when unmatched.
+     - beyond_lane (planned)
+   * - R7
+     - The unit estimates summed to 59,300 cells, not 55,000, and left out
+       about 6,700 hold buffers, so the lane count could come out at 4.
+     - moderate
+     - The estimates state 59,300 cells and the buffers. LANES is set from the
+       first synthesis (nearest 50,000), and the macro count and floorplan
+       follow.
+     - first synthesis cell count in runs/ (planned)
+   * - R8
+     - Ten SRAMs at 4 mW give 3.5 W/mm2 in the SRAM bands, and sparse straps
+       with point feeds give 3.5 to 5.9% static drop.
+     - moderate
+     - Dense M5/M6 straps over both SRAM bands, an M8/M9 mesh, and bump pads
+       at 50 um pitch or less per rail.
+     - signoff ir check (planned)
+   * - R9
+     - Six macros with a channel each need 148 um, wider than the outline at
+       6 lanes.
+     - moderate
+     - Neighbouring macros face each other around one shared 12 um channel
+       (136 um at 6 lanes), derived from LANES, with a fit check.
+     - the flow's floorplan check (planned)
+   * - S1
+     - Resets asserted asynchronously feed synchronous logic in a domain
+       whose clock keeps running, so a release near a clock edge lets some
+       flops leave reset a cycle before others.
+     - serious
+     - Each reset is synchronized in each domain that uses it (four
+       synchronizers), and a domain uses only its own copies.
+     - xcheck, reset_core, reset_axi (planned)
+   * - S2
+     - With all AXI inputs registered, BVALID cannot fall in the cycle after
+       BREADY is seen, so a master holding BREADY high gets a second
+       response.
+     - serious
+     - AXI inputs feed the handshake logic directly and the outputs are
+       registered, within the 50% input budget.
+     - rw_collide, axi_errors (planned)
+   * - S3
+     - A core reset alone leaves an accepted AXI access without a response,
+       so the master waits for ever.
+     - serious
+     - Such an access is answered once with SLVERR. Pending responses are
+       dropped only by ``s_axi_aresetn``.
+     - reset_core (planned)
+   * - S4
+     - The plan allowed no skew between the two clock pins, yet the
+       crossings are single-cycle timed paths.
+     - moderate
+     - Integration must keep the pins within 20 ps, and the constraints add
+       20 ps to the uncertainty between the clocks.
+     - sign-off timing of the crossings in ``func`` (planned)
+   * - S5
+     - The conflict counter had no counting unit, so a frame where two lanes
+       lose and collide again could add 1, 2 or 3.
+     - moderate
+     - The counter adds, per frame, the lanes that lose their first-round
+       claim. Second-round collisions add nothing.
+     - counters, arb_stress (planned)

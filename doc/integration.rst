@@ -1,0 +1,82 @@
+=================
+Integration notes
+=================
+
+Kerria-ICU is delivered as one hard block, ``kerria_icu``, with two SRAM
+macros per lane inside. These notes give what the chip needs to place, clock,
+power and test it. The ports and the register map are in the interface
+specification, and the design is described in the specification.
+
+The block is a work in progress and is not signed off yet. The sign-off
+status of each revision is kept in the README.
+
+Views
+=====
+
+``make`` builds the hand-off views for each revision (1.02 GHz base and
+1.0625 GHz ECO):
+
+======= ==========================================================
+view    contents
+======= ==========================================================
+GDS     the block's layout, with the SRAM macros as cell references (the PDK has only their abstract)
+LEF     abstract with pins, obstructions and the M9 power pad areas
+Liberty timing model per corner (SS for setup, SS and FF for hold)
+netlist the final netlist with scan chains stitched
+SPEF    extracted parasitics per corner
+SDC     constraints per mode (``func`` and ``shift``)
+======= ==========================================================
+
+The SRAM Liberty model is typical-only, so SRAM-bound timing in these views is
+an estimate.
+
+Pins
+====
+
+Pins are placed by edge to follow the data flow. The segment bus is on the
+west edge (774 pins) and should abut the link layer. The outer candidates are
+on the north edge, the sorter output on the east edge, and AXI4-Lite, scan,
+resets and both clocks on the south edge, with the clocks near the middle.
+Signals use M2 to M7 only. M8 and M9 carry the block's power mesh, so the
+block offers the chip no signal tracks on those layers.
+
+Clocking
+========
+
+``s_axi_aclk`` must come from the same source as ``clk`` at half its rate,
+with rising edges aligned, because the crossings between the two domains are
+timed single-cycle paths. The chip must keep the two clock pins within 20 ps of
+each other, which the block's constraints already add to the uncertainty
+between the clocks. The block balances its ``s_axi_aclk`` tree to its ``clk``
+tree. Port budgets are shares of the period and are given in the
+specification.
+
+Resets
+======
+
+``rst_n`` and ``s_axi_aresetn`` are active low and may be asserted
+asynchronously. They are synchronized inside, in both clock domains, so
+release needs no external synchronizer. Releasing them within their input
+budget makes the first accepted frame and the first AXI handshake fall on an
+exact edge. Either reset may be applied alone, with the outcome given in the
+interface specification. The tables are not reset and must be loaded by
+software after power-up.
+
+Scan
+====
+
+The block has full scan with 16 chains between ``scan_in`` and ``scan_out``,
+15 on ``clk`` and one on ``s_axi_aclk``. In scan shift both clocks run at
+10 ns, and ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` bypasses
+the reset synchronizers, so the resets act directly from the pins. The chains
+use SDFH flops and therefore invert at every flop. In functional mode
+``scan_en`` and ``test_mode`` must be held at 0.
+
+Power
+=====
+
+The block's M8/M9 mesh is fed at bump pads on M9 with a pitch of 50 um or
+less per rail, which the LEF shows as pad areas. The block meets a static IR
+drop of at most 3% per rail from those pads down to its cells, with 4 mW per
+SRAM for analysis. The chip's own drop above the pads adds to this, so the
+chip's IR budget must leave the block its 3%.
