@@ -133,7 +133,7 @@ the access latency table).
    table read, AR handshake to ``RVALID``                                   4th ``s_axi_aclk`` edge
    CTRL or counter write, handshake to the edge at which it applies         4th ``clk`` edge
    table write, handshake to the edge at which every copy is written        8th ``clk`` edge
-   frame at the pins in cycle 0 to its DROP_COUNT increment                 ``clk`` edge 2
+   frame at the pins in cycle 0 to its DROP_COUNT increment                 ``clk`` edge 3
    frame at the pins in cycle 0 to its BEYOND and CONFLICT increments       ``clk`` edge 9
    ======================================================================== =========================
 
