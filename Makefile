@@ -1,0 +1,21 @@
+# Kerria-ICU block build: RTL to placed design, sign-off and hand-off views.
+# Results go to build/, which may be a link to a cache folder.
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+ROOT := $(abspath .)
+BUILD ?= build
+TOP := kerria_icu
+LANES ?= 5
+# implementation target in ps; the base revision is signed off at 980
+PERIOD_PS ?= 941
+THREADS ?= 8
+
+.PHONY: all
+all: place
+
+include mk/common.mk
+include $(sort $(wildcard tools/*.mk))
+include $(sort $(filter-out mk/common.mk,$(wildcard mk/*.mk)))
