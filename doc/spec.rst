@@ -545,16 +545,21 @@ Lane count
 ``LANES`` is set, within 4 to 6, to the value whose first-synthesis cell count
 at the implementation target comes nearest 50,000. The macro count follows at
 two per lane, and the outline and bands above are then computed for that
-count. By the estimates 4 lanes would be chosen, but the measured counts
-decide. Nothing is padded or cut to reach a size.
+count. Nothing is padded or cut to reach a size.
 
-===== =============== =========================== ====== ==============
-LANES estimated cells first synthesis at 0.941 ns macros outline
-===== =============== =========================== ====== ==============
-4     48,900          to be measured              8      to be measured
-5     59,300          to be measured              10     to be measured
-6     69,700          to be measured              12     to be measured
-===== =============== =========================== ====== ==============
+The first synthesis at 0.941 ns (SS, LVT and SLVT) gave 54,114 standard cells at
+5 lanes and 45,211 at 4, so a lane costs about 8,900 cells and 6 lanes would
+come to about 63,000. Five lanes are 4,114 cells from 50,000 and four lanes are
+4,789 away, so ``LANES`` stays at 5, with ten macros. The plan's estimate of
+59,300 rested on per-unit guesses and is not used further.
+
+===== =============== =========================== ====== =======================
+LANES estimated cells first synthesis at 0.941 ns macros die (um)
+===== =============== =========================== ====== =======================
+4     48,900          45,211                      8      not laid out
+5     59,300          54,114                      10     145.26 x 203.36
+6     69,700          not synthesized             12     not laid out
+===== =============== =========================== ====== =======================
 
 ECO revision
 ============

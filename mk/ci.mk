@@ -1,0 +1,20 @@
+# Continuous integration: function checks of the sign-off command beside the flow through placement
+
+.PHONY: ci ci-function ci-layout
+
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_SIGNOFF_JOBS ?= 6
+
+ci:
+	$(MAKE) --no-print-directory -j2 ci-function ci-layout
+	@echo "ci: every check passed"
+
+ci-function:
+	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function
+
+# The placed, scan-stitched netlist is proved equal to the RTL, and the placed DEF held to the
+# constraints' limits (early sign-off) and to the floorplan and scan targets.
+ci-layout: place
+	$(MAKE) --no-print-directory equiv NETLIST=$(LAYOUT_DIR)/place.v
+	signoff run signoff/$(TOP).toml --early $(LAYOUT_DIR)/place.def
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-selftest
