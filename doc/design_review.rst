@@ -25,7 +25,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - serious
      - A valid bit per lane in ungated flops with reset, from MA to OUT,
        qualifies every claim, fallback, count and output field.
-     - r1_stale, xcheck (planned)
+     - r1_stale, xcheck
    * - R2
      - An AXI reset alone returns the request toggle to 0 while the core's
        copy stays 1, so the core replays the last table write with stale
@@ -34,7 +34,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - Both ends of every toggle pair are held at 0 while either reset is
        seen in that end's domain, and the core checks LOAD_READY before it
        acts on a table command.
-     - reset_core, reset_axi (planned)
+     - reset_core, reset_axi
    * - R3
      - A base closed with 20 ps of margin leaves paths with 20 to 39 ps of
        slack failing at 0.941 ns, about 10% of the instances, against the
@@ -44,7 +44,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - All implementation steps aim at 0.941 ns from the first run and the base is signed
        off at 0.980 ns. The SA/SB choice is made at 0.941 ns before RTL
        freeze.
-     - placed timing at 0.941 ns in runs/, the ECO's touched-instance count
+     - placed timing at 0.941 ns (run r02), the ECO's touched-instance count
        (planned)
    * - R4
      - Writing pT entry 7 alone commits it with a stale low half, so entry 6
@@ -52,21 +52,21 @@ the bench run or flow step that covers it. Bench runs are runs of
      - moderate
      - Each table write is a read-modify-write of the word from lane 0's
        copy, merged by WSTRB and written to every copy.
-     - table_rmw (planned)
+     - table_rmw
    * - R5
      - A read-back of one word and the commit of another meet on the single
        macro port in one cycle, so one of them is lost.
      - moderate
      - Accesses are served one at a time, and a read that becomes ready with
        a write is served after it.
-     - rw_collide (planned)
+     - rw_collide
    * - R6
      - With six valid candidates and five lanes, candidate 5 passes through
        without its input pT class, so the sorter cannot rank it.
      - moderate
      - The combined candidate carries the input pT class, with pT code and
        quality 0 when unmatched.
-     - beyond_lane (planned)
+     - beyond_lane
    * - R7
      - The unit estimates summed to 59,300 cells, not 55,000, and left out
        about 6,700 hold buffers, so the lane count could come out at 4.
@@ -74,7 +74,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - The estimates state 59,300 cells and the buffers. LANES is set from the
        first synthesis (nearest 50,000), and the macro count and floorplan
        follow.
-     - first synthesis cell count in runs/ (planned)
+     - first synthesis cell count (run r01)
    * - R8
      - Ten SRAMs at 4 mW give 3.5 W/mm2 in the SRAM bands, and sparse straps
        with point feeds give 3.5 to 5.9% static drop.
@@ -88,7 +88,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - moderate
      - Neighbouring macros face each other around one shared 12 um channel
        (136 um at 6 lanes), derived from LANES, with a fit check.
-     - the flow's floorplan check (planned)
+     - the floorplan script's fit check and the flow's floorplan check
    * - S1
      - Resets asserted asynchronously feed synchronous logic in a domain
        whose clock keeps running, so a release near a clock edge lets some
@@ -96,7 +96,8 @@ the bench run or flow step that covers it. Bench runs are runs of
      - serious
      - Each reset is synchronized in each domain that uses it (four
        synchronizers), and a domain uses only its own copies.
-     - xcheck, reset_core, reset_axi (planned)
+     - xcheck, reset_core, reset_axi, and sign-off's crossings check
+       (planned)
    * - S2
      - With all AXI inputs registered, BVALID cannot fall in the cycle after
        BREADY is seen, so a master holding BREADY high gets a second
@@ -104,14 +105,14 @@ the bench run or flow step that covers it. Bench runs are runs of
      - serious
      - AXI inputs feed the handshake logic directly and the outputs are
        registered, within the 50% input budget.
-     - rw_collide, axi_errors (planned)
+     - rw_collide, axi_errors
    * - S3
      - A core reset alone leaves an accepted AXI access without a response,
        so the master waits for ever.
      - serious
      - Such an access is answered once with SLVERR. Pending responses are
        dropped only by ``s_axi_aresetn``.
-     - reset_core (planned)
+     - reset_core
    * - S4
      - The plan allowed no skew between the two clock pins, yet the
        crossings are single-cycle timed paths.
@@ -125,4 +126,4 @@ the bench run or flow step that covers it. Bench runs are runs of
      - moderate
      - The counter adds, per frame, the lanes that lose their first-round
        claim. Second-round collisions add nothing.
-     - counters, arb_stress (planned)
+     - counters, arbitration
