@@ -541,7 +541,8 @@ module kerria_icu_tb;
       other = axi_pair[id];
       if (axi_isolated[id]) begin
         expected = axi_ready_edge[id] + service_latency(id) + 1;
-      end else if (other >= 0 && axi_done[other] && axi_timed[other] && service_latency(other) == service_latency(id)) begin
+      end else if (other >= 0 && axi_done[other] && axi_timed[other]) begin
+        // the read of a pair follows the write's response by its own service time, whatever the write was
         expected = axi_presented[other] + (service_latency(id) == 4 ? 3 : 2);
       end else begin
         return;
@@ -614,13 +615,13 @@ module kerria_icu_tb;
       if (axi_checks_armed) begin
         // a response not taken stays, unless the AXI reset drops it
         if (prev_bvalid_held && !axi_reset_seen && (bvalid_s !== 1'b1 || bresp_s !== prev_bresp))
-          fail($sformatf("BVALID/BRESP changed old_fate BREADY: bvalid %b bresp %b", bvalid_s, bresp_s));
+          fail($sformatf("BVALID/BRESP changed before BREADY: bvalid %b bresp %b", bvalid_s, bresp_s));
         if (prev_rvalid_held && !axi_reset_seen && (rvalid_s !== 1'b1 || rresp_s !== prev_rresp || rdata_s !== prev_rdata))
-          fail($sformatf("RVALID/RRESP/RDATA changed old_fate RREADY: rvalid %b rresp %b", rvalid_s, rresp_s));
+          fail($sformatf("RVALID/RRESP/RDATA changed before RREADY: rvalid %b rresp %b", rvalid_s, rresp_s));
 
         for (int ch = 0; ch < 3; ch++) begin
           if (blocked && !axi_any_reset() && edge_no <= axi_block_until && ready_s[ch] !== 1'b0)
-            fail($sformatf("AXI ready %0d high at edge %0d, old_fate the third edge after reset (%0d)", ch, edge_no, axi_block_until));
+            fail($sformatf("AXI ready %0d high at edge %0d, before the third edge after reset (%0d)", ch, edge_no, axi_block_until));
           else if (blocked && axi_any_reset() && ready_s[ch] !== 1'b0)
             fail($sformatf("AXI ready %0d high at edge %0d while a reset is asserted", ch, edge_no));
           if (outstanding[ch] && ready_s[ch] !== 1'b0)
@@ -1478,7 +1479,7 @@ module kerria_icu_tb;
       drain();
       check_counters();
 
-      // again after a core reset, with the lanes' registers holding claims from old_fate it
+      // again after a core reset, with the lanes' registers holding claims from before it
       r1_sequence(2);
       core_reset_assert();
       step(5);
@@ -1521,7 +1522,7 @@ module kerria_icu_tb;
         word = random_range(0, 15);
         reg_write(table_addr(n % 2, word, random_range(0, 1)), random32(), 4'(random32()));
       end
-      // one half of words never written old_fate: the other half is copied from lane 0 to every lane
+      // one half of words never written before: the other half is copied from lane 0 to every lane
       for (int n = 0; n < 4; n++)
         reg_write(table_addr(n % 2, 200 + n, n / 2), random32());
       check_tables(16, 64);
@@ -1622,7 +1623,7 @@ module kerria_icu_tb;
         wait_access(write_id);
         wait_access(read_id);
         if (axi_ready_edge[read_id] >= axi_ready_edge[write_id])
-          fail("testbench: read not accepted old_fate the write's data");
+          fail("testbench: read not accepted before the write's data");
         check_read_response(read_id, addr);
         check_write_response(write_id);
       end
@@ -1637,8 +1638,26 @@ module kerria_icu_tb;
         read_id = post_read(addr);
         wait_access(write_id);
         wait_access(read_id);
+        if (axi_ready_edge[write_id] != axi_ready_edge[read_id])
+          fail("testbench: register write and table read were not accepted at the same edge");
         check_write_response(write_id);
         check_read_response(read_id, addr);
+      end
+
+      // a table write and a register read ready at the same edge
+      for (int n = 0; n < 6; n++) begin
+        logic [15:0] reg_addr;
+        reg_addr = n % 3 == 0 ? ADDR_CTRL : n % 3 == 1 ? ADDR_STATUS : ADDR_CONFLICT;
+        addr = table_addr(n % 2, random_range(0, 31), random_range(0, 1));
+        align_to_axi();
+        write_id = post_write(addr, random32(), 4'(random32()));
+        read_id = post_read(reg_addr);
+        wait_access(write_id);
+        wait_access(read_id);
+        if (axi_ready_edge[write_id] != axi_ready_edge[read_id])
+          fail("testbench: table write and register read were not accepted at the same edge");
+        check_write_response(write_id);
+        check_read_response(read_id, reg_addr);
       end
       reg_write(ADDR_CTRL, 32'h1, 4'b0011);
       check_tables(32, 32);
@@ -2092,7 +2111,7 @@ module kerria_icu_tb;
           begin
             step(100 + 37 * round);
             align_to_axi();
-            // accesses accepted just old_fate the reset must end in exactly one SLVERR
+            // accesses accepted just before the reset must end in exactly one SLVERR
             write_id = post_write(ADDR_CONFLICT, 32'h77);
             read_id = post_read(round == 0 ? ADDR_BEYOND : ADDR_CTRL);
             while (!(axi_ready_edge[write_id] != 0 && axi_ready_edge[read_id] != 0))
@@ -2208,7 +2227,7 @@ module kerria_icu_tb;
       p.beyond_percent = 60;
 
       for (int round = 0; round < 2; round++) begin
-        // the last command old_fate the reset is a counter write that frames then move on from
+        // the last command before the reset is a counter write that frames then move on from
         reg_write(ADDR_BEYOND, 32'h40 + 32'(round));
         fork
           send_random_frames(300, p);
@@ -2271,6 +2290,62 @@ module kerria_icu_tb;
         wait_access(id);
         check_write_response(id);
       end
+
+      // a write with one of AW and W taken is dropped by the reset, master included: no effect, no response
+      for (int half = 0; half < 2; half++) begin
+        align_to_axi();
+        if (half == 0)
+          id = post_write(ADDR_CONFLICT, 32'h0DE0_0A00, 4'hF, aclk_edges + 1, aclk_edges + 400);
+        else
+          id = post_write(ADDR_CONFLICT, 32'h0DE0_0B00, 4'hF, aclk_edges + 400, aclk_edges + 1);
+        while (!(axi_aw_ok[id] || axi_w_ok[id]))
+          step();
+        step(3 + 4 * half);
+        axi_reset_assert();
+        step(4);
+        align_to_axi();
+        axi_reset_release();
+        release_edge = aclk_edges;
+        // the next write sends first the half that the dropped one had not, so a leftover half would pair with it
+        if (half == 0)
+          write_id = post_write(ADDR_DROP, 32'h1357_0000, 4'hF, release_edge + 6, release_edge + 1);
+        else
+          write_id = post_write(ADDR_DROP, 32'h1357_0001, 4'hF, release_edge + 1, release_edge + 6);
+        wait_access(write_id);
+        check_write_response(write_id);
+        reg_check(ADDR_CONFLICT);
+        reg_check(ADDR_DROP);
+      end
+
+      // A table read is handed to the core, then an AXI reset pulse of one clk cycle follows. Unless the core
+      // end of the toggle pair is reset too, it finishes the read after the request toggle went back to 0,
+      // runs the read again as a new command and so delays the first access after the reset. The second pass
+      // puts one access ahead, so that its table read is the third command after a reset whatever came before.
+      reg_write(ADDR_CTRL, {21'b0, 3'd1, 7'b0, 1'b1}, 4'b0011);
+      for (int pass = 0; pass < 2; pass++) begin
+        if (pass == 1)
+          reg_check(ADDR_STATUS);
+        align_to_axi();
+        id = post_read(table_addr(1, 9, 0));
+        while (axi_ready_edge[id] == 0)
+          step();
+        // handshake at the next AXI edge, hand-off to the core at the one after
+        step(3);
+        axi_reset_assert();
+        step();
+        axi_reset_release();
+        release_edge = aclk_edges;
+        read_id = post_read(ADDR_CTRL, release_edge + 1);
+        wait_access(read_id);
+        if (axi_ready_edge[read_id] != release_edge + 4)
+          fail($sformatf("first read after a short AXI reset accepted at edge %0d, expected %0d",
+                         axi_ready_edge[read_id], release_edge + 4));
+        if (axi_presented[read_id] != axi_ready_edge[read_id] + 4)
+          fail($sformatf("first read after a short AXI reset answered at edge %0d, expected %0d",
+                         axi_presented[read_id] - 1, axi_ready_edge[read_id] + 3));
+        check_read_response(read_id, ADDR_CTRL);
+      end
+
       reg_check(ADDR_CTRL);
       resolve_uncertain();
       check_tables(TABLE_WORDS, TABLE_WORDS);

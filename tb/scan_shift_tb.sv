@@ -42,6 +42,9 @@ module scan_shift_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
+  // Drives the pins that scan_en masks, where the simulated netlist is cut down to the scan path
+  logic scan_noise;
+
   kerria_icu dut (.*);
 
   // Shift clocks, both at 10 ns with rising edges aligned
@@ -191,6 +194,7 @@ module scan_shift_tb;
   initial begin
     string chain_map;
     int unsigned seed;
+    int unsigned noise;
     if (!$value$plusargs("chains=%s", chain_map)) begin
       $display("ERROR no +chains=FILE");
       $finish;
@@ -223,9 +227,14 @@ module scan_shift_tb;
     s_axi_rready = 1'b0;
 
     // Inputs change and outputs are sampled at the falling edge
+    noise = seed | 1;
     for (int edge_number = 1; edge_number <= edges; edge_number++) begin
       for (int chain = 0; chain < CHAINS; chain++)
         scan_in[chain] = stream[chain][edge_number - 1];
+      noise ^= noise << 13;
+      noise ^= noise >> 17;
+      noise ^= noise << 5;
+      scan_noise = noise[0];
       @(posedge clk);
       @(negedge clk);
       for (int chain = 0; chain < CHAINS; chain++)
