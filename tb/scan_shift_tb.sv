@@ -53,7 +53,7 @@ module scan_shift_tb;
     s_axi_aclk = ~s_axi_aclk;
   end
 
-  // QN of every scan flop of the netlist, as flop_qn[FLOPS]
+  // QN of every scan flop of the netlist: flop_qn[FLOPS], filled by sample_flops()
   `include "scan_taps.svh"
 
   // Chain list: lengths and, for each position from scan_in on, the flop's tap (-1 when not in the netlist)
@@ -76,11 +76,13 @@ module scan_shift_tb;
     int index;
     int total;
     int tap;
+    string heading;
     file = $fopen(path, "r");
     if (file == 0) begin
       $display("ERROR cannot open chain map %s", path);
       $finish;
     end
+    items = $fgets(heading, file);
     total = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       items = $fscanf(file, "%d %d", index, length[chain]);
@@ -128,13 +130,25 @@ module scan_shift_tb;
     end
   endtask
 
-  // QN of position p after edge e is the input bit of edge e - p, inverted for even p
+  // While the pattern fills a whole chain, QN of position p after edge e is the input bit of
+  // edge e - p, inverted for even p. The margin gives each flop a window of unique bits.
+  function automatic bit filled(input int chain, input int edge_number);
+    return edge_number >= flush_edges + length[chain] && edge_number <= flush_edges + length[chain] + MARGIN;
+  endfunction
+
   task automatic check_flops(input int edge_number);
     int position;
     int tap;
     bit expected;
+    bit sampled;
+    sampled = 1'b0;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int offset = 0; offset < length[chain] && offset < edge_number; offset++) begin
+      if (!filled(chain, edge_number))
+        continue;
+      if (!sampled)
+        sample_flops();
+      sampled = 1'b1;
+      for (int offset = 0; offset < length[chain]; offset++) begin
         position = first_position[chain] + offset;
         tap = tap_of[position];
         if (tap < 0)
