@@ -1,7 +1,7 @@
 # Ports on s_axi_aclk
 
 set icu_axi_edge [at_mean_arrival s_axi_aclk]
-set icu_axi_share [expr {$::SIGNOFF_MODE eq "func" ? 0.50 : 0.40}]
+set icu_axi_share [expr {$::SIGNOFF_MODE in {func impl} ? 0.50 : 0.40}]
 
 # AXI4-Lite requests and the AXI reset
 set icu_ports [get_ports {
@@ -25,13 +25,16 @@ set icu_ports [get_ports {
 set_output_delay {*}$icu_axi_edge -max [expr {$icu_axi_share * $icu_axi_period}] $icu_ports
 set_output_delay {*}$icu_axi_edge -min 0 $icu_ports
 
-if {$::SIGNOFF_MODE eq "func"} {
+if {$::SIGNOFF_MODE in {func impl}} {
     # s_axi_aresetn is due half an AXI period after the AXI edge, which is the next
     # core edge, so its release can't meet recovery at the core-domain synchronizer,
     # whose two stages are there to resolve it. That path gets one core period from
     # the pin instead.
     set_max_delay -ignore_clock_latency [expr {$icu_axi_share * $icu_axi_period + $icu_clk_period}] \
         -from [get_ports s_axi_aresetn] -to [get_clocks clk]
+}
+if {$::SIGNOFF_MODE eq "func"} {
     # The synchronizer takes the release at either edge, so removal is not checked there.
+    # The layout's impl mode keeps these checks, since shift mode times them.
     set_false_path -hold -from [get_ports s_axi_aresetn] -to [get_clocks clk]
 }

@@ -1,6 +1,6 @@
 # Clocks
 
-if {$::SIGNOFF_MODE eq "func"} {
+if {$::SIGNOFF_MODE in {func impl}} {
     set icu_clk_period $::PERIOD
     set icu_axi_period [expr {2 * $::PERIOD}]
 } else {

@@ -1,7 +1,7 @@
 # Ports on clk
 
 set icu_clk_edge [at_mean_arrival clk]
-if {$::SIGNOFF_MODE eq "func"} {
+if {$::SIGNOFF_MODE in {func impl}} {
     set icu_segment_share 0.40
     set icu_candidate_share 0.50
     set icu_output_share 0.45

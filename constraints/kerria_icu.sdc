@@ -6,8 +6,10 @@ foreach {name fallback} {PERIOD 941 SIGNOFF_MODE func} {
         set ::$name [expr {[info exists ::env($name)] ? $::env($name) : $fallback}]
     }
 }
-if {$::SIGNOFF_MODE ni {func shift}} {
-    error "SIGNOFF_MODE must be func or shift, not '$::SIGNOFF_MODE'"
+# func and shift are the sign-off modes. impl is the layout flow's own: func clocks and
+# budgets with scan_en and test_mode left free, so that shift paths get hold repair.
+if {$::SIGNOFF_MODE ni {func shift impl}} {
+    error "SIGNOFF_MODE must be func, shift or impl, not '$::SIGNOFF_MODE'"
 }
 set icu_sdc_dir [file dirname [info script]]
 

@@ -14,15 +14,23 @@ set cell_lefs [list \
 set sram_master fakeram_256x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 
-# Setup corner only: SS, 0.63 V, 100 C
-set liberty_files {}
-foreach vt {L R SL} {
-  foreach group {AO_%sVT_SS_nldm_211120.lib.gz INVBUF_%sVT_SS_nldm_220122.lib.gz OA_%sVT_SS_nldm_211120.lib.gz
-                 SIMPLE_%sVT_SS_nldm_211120.lib.gz SEQ_%sVT_SS_nldm_220123.lib} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt]
+# Liberty by corner: SS (0.63 V, 100 C) for setup, SS and FF for hold, TT for the views
+# and the clock slew. RVT serves the taps and fillers alone, which have no timing, so TT
+# reads LVT and SLVT only. The SRAM has a typical view only, which every corner takes.
+set liberty_by_corner {}
+foreach {corner tag flavours} {ss SS {L R SL} ff FF {L R SL} tt TT {L SL}} {
+  set files {}
+  foreach vt $flavours {
+    foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz
+                   SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib} {
+      lappend files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $vt $tag]
+    }
   }
+  lappend files $platform_dir/lib/NLDM/$sram_master.lib
+  dict set liberty_by_corner $corner $files
 }
-lappend liberty_files $platform_dir/lib/NLDM/$sram_master.lib
+# Floorplan to placement time the setup corner alone
+set liberty_files [dict get $liberty_by_corner ss]
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
 # Repairs keep to the flavours that synthesis maps to (LVT and SLVT); RVT serves the taps only.
@@ -84,3 +92,58 @@ set v8_cut_pitch 0.114
 
 # Placement
 set place_density 0.62
+
+# Clock tree and repair
+set timing_corners {ss ff}
+set clock_gate_pattern ICG*
+# Clock wires are estimated as on M5, 19 ohm/um, where the trunks go.
+set clock_wire_layer M5
+# Leaves aim at 60 ps at SS, which leaves room under sign-off's limit at TT.
+set clock_max_slew 60
+set clock_max_skew 40
+set sram_clock_pin clk
+set sram_clock_buffer BUFx6f_ASAP7_75t_L
+set sram_clock_window 10
+# s_axi_aclk gets delay buffers at its root up to the mean arrival of clk.
+set balanced_clock s_axi_aclk
+set reference_clock clk
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_balance_limit 12
+# Hold is repaired 10 ps past zero at both corners, for what routing and extraction shift.
+set hold_margin 10
+# SRAM inputs need 50 ps of hold at every corner, and extraction moves them most, so repair
+# gives them 10 ps more than the constraints' 8 ps of hold uncertainty.
+set sram_hold_uncertainty 18
+
+# Clock targets, held by the clock check at every corner. Sign-off's window for port
+# registers on ASAP7 is 5% of the period or 30 ps, and its clock-pin slew limit 60 ps at TT.
+set clock_insertion_limit 250
+set port_window 30
+set clock_slew_limit 60
+set clock_balance_tolerance 12
+# Test ports are constant in functional mode, so their registers are not held to the window.
+set test_ports {scan_en test_mode scan_in* scan_out*}
+
+# Global and detailed routing
+# Tracks kept in reserve for detailed routing, by layer. M2 and M4 keep less, since their
+# crowded gcells lie at the SRAM pins, and M6 least, as the router already counts its straps.
+set global_route_adjustments {M2 0.20 M3 0.25 M4 0.20 M5 0.25 M6 0.10 M7 0.25}
+# Detailed routing starts only with setup missed by at most this share of the period, and
+# the demand over the adjusted capacity held to a few tracks.
+set route_wns_share 0.03
+set route_overflow_limit 20
+# The router's result depends on its thread count, so the count is fixed.
+set route_thread_count 8
+
+# Finish
+# Plain fillers of every flavour, since a gap takes the implant of its neighbours. Decap
+# cells placed after routing can break spacing to the wires.
+set filler_cells {}
+foreach flavour {L R SL} {
+  lappend filler_cells FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+set rcx_rules $platform_dir/rcx_patterns.rules
+# Held by the cell check: the specification's SLVT cap, and a final utilization that
+# leaves room for the timing ECO rounds on the routed database.
+set slvt_share_limit 0.35
+set final_utilization_limit 0.65

@@ -9,12 +9,12 @@ LAYOUT_SDC ?= constraints/$(TOP).sdc
 LAYOUT_VIEWER ?= openroad -no_splash -exit
 LAYOUT_SHARED := flow/settings.tcl flow/common.tcl
 LAYOUT_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) \
-	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PERIOD=$(PERIOD_PS) SIGNOFF_MODE=func \
-	PLACE_REPORT_HOOK=$(PNR_PLACE_HOOK)
+	NETLIST=$(LAYOUT_NETLIST) SDC_FILE=$(LAYOUT_SDC) PERIOD=$(PERIOD_PS) SIGNOFF_MODE=impl \
+	PLACE_REPORT_HOOK=$(PNR_PLACE_HOOK) BACKEND_HOOK=$(PNR_BACKEND_HOOK)
 
-# stage name, script
+# stage name, script, and the database that it writes if not named after the stage
 define layout_stage
-$(LAYOUT_DIR)/$(1).odb: $(BUILD)/stamp/$(1).sum
+$(LAYOUT_DIR)/$(or $(3),$(1)).odb: $(BUILD)/stamp/$(1).sum
 	@mkdir -p $(LAYOUT_DIR)/logs $(LAYOUT_DIR)/reports
 	@start=$$$$(date +%s); \
 	$(LAYOUT_ENV) $(PNR) $(PNR_LOG) $(LAYOUT_DIR)/logs/$(1).log $(2) > /dev/null \
