@@ -6,3 +6,6 @@ PNR_LOG = -log
 
 # Router-only reports at the end of placement: paths judged by cause, and a trial route
 PNR_PLACE_HOOK = tools/place_report.tcl
+
+# Router-only settings and commands of the stages from the clock tree on
+PNR_BACKEND_HOOK = tools/backend_hooks.tcl
