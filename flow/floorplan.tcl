@@ -53,6 +53,12 @@ set c [expr {4.0 * $m * $m - $core_target}]
 set die_width [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set die_width [expr {$die_step * round($die_width / $die_step)}]
 set die_height [expr {round(1000.0 * $a * $die_width) / 1000.0}]
+set derived_die [format "%.3f x %.3f" $die_width $die_height]
+
+# Since RTL freeze the outline is the frozen one, whatever the netlist gives.
+if {[info exists frozen_die]} {
+  lassign $frozen_die die_width die_height
+}
 set core_box [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core_box -site $site_name
 source $tracks_script
@@ -68,6 +74,7 @@ set figures [list \
   [format "cell area after scan swap %.1f um2" $cell_area] \
   [format "macro area %.1f um2" $macro_area] \
   [format "core area target %.1f um2" $core_target] \
+  "die from this netlist $derived_die um" \
   [format "die %.3f x %.3f um, aspect %.4f" $die_width $die_height [expr {$die_height / $die_width}]] \
   [format "core %.3f x %.3f um, %.1f um2, aspect %.4f" $core_width $core_height \
      [expr {$core_width * $core_height}] [expr {$core_height / $core_width}]] \

@@ -36,7 +36,9 @@ add_straps core M9 $mesh_m9
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch
+# A stack across the full M8 width leaves 1.5 um tall M6 and M7 landings; M6 allows at most
+# 0.64 um across its direction (M6.W.2), so each stack keeps to a few rows of cuts.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $v6_cut_pitch -max_rows $mesh_stack_rows
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $v8_cut_pitch
 
 # SRAM grids, one a band
@@ -59,7 +61,7 @@ foreach band {north south} pattern [list $window_sram_pattern $pt_sram_pattern] 
   add_straps sram_$band M6 $sram_m6 $offset
   add_pdn_connect -grid sram_$band -layers {M4 M5}
   add_pdn_connect -grid sram_$band -layers {M5 M6}
-  add_pdn_connect -grid sram_$band -layers {M5 M8} -cut_pitch $v6_cut_pitch
+  add_pdn_connect -grid sram_$band -layers {M5 M8} -cut_pitch $v6_cut_pitch -max_rows $mesh_stack_rows
 }
 
 pdngen

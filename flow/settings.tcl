@@ -39,6 +39,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 # Floorplan
 set core_utilization 0.56
 set aspect_ratio 1.4
+# Outline fixed at RTL freeze: the die that 56% starting utilization gave for the first
+# 5-lane netlist, 145.260 x 203.364 um (29,540.7 um2). It is never grown.
+set frozen_die {145.260 203.364}
 # A margin of 8 rows (45 M4 tracks) and a die width in steps of 10 sites keep rows, sites and
 # the SRAMs' M4 pins on their tracks.
 set core_margin 2.16
@@ -88,6 +91,7 @@ set sram_m6 {width 0.576 pitch 5.4}
 set mesh_m8 {width 1.6 pitch 10.8 offset 1.863}
 set mesh_m9 {width 1.6 pitch 10.8 offset 2.7}
 set v6_cut_pitch 0.078
+set mesh_stack_rows 4
 set v8_cut_pitch 0.114
 
 # Placement
