@@ -580,3 +580,18 @@ The ECO revision has its own sign-off configuration with the same limits, a
 frozen table and its own targets (0.941 ns, touched instances at most 4%), and
 its netlist is proved equivalent to the frozen RTL. Port budgets scale with
 the period, and the SLVT limit and the latency hold in both revisions.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 85b7eb4 (the ``rtl/`` tree has not changed since).
+The first whole pass to GDS and the first whole sign-off run (runs r03 and
+r04) called for no RTL change: the bench, coverage, mutants, equivalence and
+crossings checks passed, and setup closed with +82.5 ps at 0.980 ns and
++30.6 ps at 0.941 ns in the flow's own timing. From here an RTL change needs a
+reason from a report, a review or a failing test.
+
+The outline was fixed at the same time. The die is 145.260 x 203.364 um
+(29,540.7 um2, height 1.4000 times the width), the core 140.940 x 198.990 um,
+from 56.2% starting utilization of the first 5-lane netlist after the scan
+swap. The floorplan script takes these figures and never grows them.

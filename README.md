@@ -15,41 +15,52 @@ and ten 256x64 SRAM macros. The base revision is to be signed off at 1.02 GHz
 routed base database by timing ECO rounds. Everything is implemented at
 0.941 ns from the first run.
 
-<img src="doc/images/placed.png" width="300" alt="Placed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
+<img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
-Placed layout of run r02 (commit 1c70647): window SRAMs along the north edge,
-pT SRAMs along the south edge, the match array between them.
+Routed layout of run r03 (commit ae96c61): window SRAMs along the north edge,
+pT SRAMs along the south edge, the match array between them, segment pins on
+the west edge and sorter outputs on the east edge.
 
-**Status: not signed off.** The design is placed; clock tree, routing and the
-first whole sign-off run are in progress.
+**Status: not signed off.** The RTL and the outline are frozen (RTL at commit
+85b7eb4; die 145.260 x 203.364 um). The base revision has been through a whole
+sign-off run (r04), which failed on power grid DRC markers and on three
+configuration faults since fixed; the rerun is pending. The ECO revision at
+0.941 ns has not been started. Open items are listed in `signoff/pending` and
+`tb/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | sign-off `bench` (22aedcc) |
-| throughput | at least 1.0 frame per cycle | 1.0 | bench workload (22aedcc) |
-| latency, input pins to output pins | at most 10 cycles | 10 | bench workload (22aedcc) |
-| line and branch coverage | at least 90% | passes | sign-off `coverage` (22aedcc) |
+| bench, 12 runs on the RTL | all pass | all pass | r04 sign-off `bench` (ae96c61) |
+| throughput | at least 1.0 frame per cycle | 1.0 | r04 bench workload (ae96c61) |
+| latency, input pins to output pins | at most 10 cycles | 10 | r04 bench workload (ae96c61) |
+| line and branch coverage | at least 90% | 100% lines, 99.2% branches | sign-off `coverage` (b676275) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` (b676275) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4) | r01 (85b7eb4) |
 | starting utilization | 56% | 56.2% | r02 (1c70647) |
-| outline aspect | height 1.4 x width | 145.26 x 203.36 um die | r02 (1c70647) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, 1.4000 | r02 (1c70647) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps | r02 (1c70647) |
-| SLVT share of cells | at most 35% | 1.8% placed | r02 (1c70647) |
-| base revision at 0.980 ns | SIGNOFF PASS | not run yet | |
+| routed setup and hold at 0.941 ns, flow timing | no negative slack | +30.6 ps, hold +4.4 ps at FF | r03 (ae96c61) |
+| setup and hold at 0.980 ns, sign-off, both modes, SS/TT/FF | no negative slack | +82.5 ps, hold +5.6 ps | r04 (ae96c61) |
+| SLVT share of cells | at most 35% | 0.7% | r03 (ae96c61) |
+| clock tree | port registers within 30 ps of the mean, slew at most 60 ps at TT | 16.3 ps, 45.8 ps | r03, r04 `clocks` (ae96c61) |
+| DRC | no marker beyond a stock block's | 271 markers on the power grid's via stacks | r04 (ae96c61) |
+| static IR drop | at most 3% per rail | not measured (configuration fault in r04) | |
+| base revision at 0.980 ns | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, 5 failed | r04 (ae96c61) |
 | ECO revision at 0.941 ns | SIGNOFF PASS, at most 4% of instances touched | not started | |
-| static IR drop | at most 3% per rail | not run yet | |
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table; full-size RTL; reference
-model and self-checking bench; constraints for both modes; synthesis and
-placement at 0.941 ns with equivalence proved on the placed, scan-stitched
-netlist.
+Closed: specification, interface and review table; full-size RTL, frozen;
+reference model and self-checking bench; constraints for both modes; the flow
+from synthesis to GDS and hand-off views; equivalence of the placed and routed
+netlists with the RTL; scan shift through all 16 chains of the routed netlist;
+the four-state reset check.
 
-Open: clock trees, routing, GDS, hand-off views, the first whole sign-off run,
-static IR drop, RTL freeze, and the ECO revision. Open items with their figures
-are listed in `signoff/pending` and `tb/pending`.
+Open: the rerun of the whole sign-off after the fixes of r04 (DRC, IR drop
+and the recorded figures in `runs/signoff.csv`), and the ECO revision at
+0.941 ns.
 
 ## Using the repository
 
@@ -59,6 +70,8 @@ are listed in `signoff/pending` and `tb/pending`.
 | `make bench` | every bench run in the open-source simulator, as sign-off runs it |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each reruns only when its inputs' content changes |
 | `make equiv NETLIST=FILE` | proves a netlist equal to the RTL |
+| `make cts`, `make route`, `make finish`, `make views` | clock trees, routing, fill, GDS, picture and bump list, hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
+| `make signoff` | rebuilds everything, runs the sign-off command and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check, equivalence) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
 needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
