@@ -81,7 +81,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - moderate
      - Dense M5/M6 straps over both SRAM bands, an M8/M9 mesh, and bump pads
        at 50 um pitch or less per rail.
-     - signoff ir check (planned)
+     - sign-off's ir check (run r05: VDD 1.94%, VSS 2.95%)
    * - R9
      - Six macros with a channel each need 148 um, wider than the outline at
        6 lanes.
@@ -97,7 +97,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - Each reset is synchronized in each domain that uses it (four
        synchronizers), and a domain uses only its own copies.
      - xcheck, reset_core, reset_axi, and sign-off's crossings check
-       (planned)
+       (run r05)
    * - S2
      - With all AXI inputs registered, BVALID cannot fall in the cycle after
        BREADY is seen, so a master holding BREADY high gets a second
@@ -119,7 +119,7 @@ the bench run or flow step that covers it. Bench runs are runs of
      - moderate
      - Integration must keep the pins within 20 ps, and the constraints add
        20 ps to the uncertainty between the clocks.
-     - sign-off timing of the crossings in ``func`` (planned)
+     - sign-off timing of the crossings in ``func`` (run r05)
    * - S5
      - The conflict counter had no counting unit, so a frame where two lanes
        lose and collide again could add 1, 2 or 3.

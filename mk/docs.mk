@@ -2,12 +2,12 @@
 
 .PHONY: doc-images
 
-doc/images/placed.png: $(LAYOUT_DIR)/place.png
+doc/images/placed.png: $(BUILD)/layout/place.png
 	convert $< -resize 400x -colors 64 $@
 
 doc-images: doc/images/placed.png
 
-doc/images/routed.png: $(LAYOUT_DIR)/final.png
+doc/images/routed.png: $(BUILD)/layout/final.png
 	convert $< -resize 400x -colors 64 $@
 
 doc-images: doc/images/routed.png

@@ -17,50 +17,53 @@ routed base database by timing ECO rounds. Everything is implemented at
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
-Routed layout of run r03 (commit ae96c61): window SRAMs along the north edge,
+Routed layout of run r05 (commit 871d87d): window SRAMs along the north edge,
 pT SRAMs along the south edge, the match array between them, segment pins on
 the west edge and sorter outputs on the east edge.
 
-**Status: not signed off.** The RTL and the outline are frozen (RTL at commit
-85b7eb4; die 145.260 x 203.364 um). The base revision has been through a whole
-sign-off run (r04), which failed on power grid DRC markers and on three
-configuration faults since fixed; the rerun is pending. The ECO revision at
-0.941 ns has not been started. Open items are listed in `signoff/pending` and
-`tb/pending`.
+**Status: the base revision (1.02 GHz, 0.980 ns) is signed off; the ECO
+revision (1.0625 GHz, 0.941 ns) is not started.** The whole sign-off run r05
+on commit 871d87d ended in SIGNOFF PASS, and the project's own checks passed on
+the same layout. The RTL and the outline are frozen (RTL at commit 85b7eb4;
+die 145.260 x 203.364 um). The DRC deck ran on a sample of 63 of the die's 315
+windows, as the sign-off command does at this size. Weaknesses of the bench are
+listed in `tb/pending`.
 
 ## Targets and results
 
 | target | limit | measured | run (commit) |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | r04 sign-off `bench` (ae96c61) |
-| throughput | at least 1.0 frame per cycle | 1.0 | r04 bench workload (ae96c61) |
-| latency, input pins to output pins | at most 10 cycles | 10 | r04 bench workload (ae96c61) |
-| line and branch coverage | at least 90% | 100% lines, 99.2% branches | sign-off `coverage` (b676275) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | sign-off `mutants` (b676275) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass | r05 `bench`, `gatesim` (871d87d) |
+| throughput | at least 1.0 frame per cycle | 1.0 | r05 bench workload (871d87d) |
+| latency, input pins to output pins | at most 10 cycles | 10 | r05 bench workload (871d87d) |
+| line and branch coverage | at least 90% | 100% lines, 99.2% branches | r05 `coverage` (871d87d) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r05 `mutants` (871d87d) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4) | r01 (85b7eb4) |
 | starting utilization | 56% | 56.2% | r02 (1c70647) |
-| outline | height 1.4 x width | 145.260 x 203.364 um, 1.4000 | r02 (1c70647) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, 1.4000 | r05 (871d87d) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps | r02 (1c70647) |
-| routed setup and hold at 0.941 ns, flow timing | no negative slack | +30.6 ps, hold +4.4 ps at FF | r03 (ae96c61) |
-| setup and hold at 0.980 ns, sign-off, both modes, SS/TT/FF | no negative slack | +82.5 ps, hold +5.6 ps | r04 (ae96c61) |
-| SLVT share of cells | at most 35% | 0.7% | r03 (ae96c61) |
-| clock tree | port registers within 30 ps of the mean, slew at most 60 ps at TT | 16.3 ps, 45.8 ps | r03, r04 `clocks` (ae96c61) |
-| DRC | no marker beyond a stock block's | 271 markers on the power grid's via stacks | r04 (ae96c61) |
-| static IR drop | at most 3% per rail | not measured (configuration fault in r04) | |
-| base revision at 0.980 ns | SIGNOFF PASS | SIGNOFF FAIL, 25 checks passed, 5 failed | r04 (ae96c61) |
+| routed setup and hold at 0.941 ns, flow timing | no negative slack | +33.0 ps, hold +7.3 ps at FF | r05 flow (871d87d) |
+| setup and hold at 0.980 ns, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, hold +7.5 ps | r05 (871d87d) |
+| SLVT share of cells | at most 35% | 0.5% | r05 flow (871d87d) |
+| clock tree | port registers within 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps | r05 `clocks` (871d87d) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass | r05 (871d87d) |
+| static IR drop | at most 3% per rail | VDD 1.94%, VSS 2.95% | r05 `ir` (871d87d) |
+| power on the workload, TT | recorded | 121.4 mW | r05 `power` (871d87d) |
+| base revision at 0.980 ns | SIGNOFF PASS | SIGNOFF PASS | r05 (871d87d) |
 | ECO revision at 0.941 ns | SIGNOFF PASS, at most 4% of instances touched | not started | |
 
 ## What is closed and what is open
 
 Closed: specification, interface and review table; full-size RTL, frozen;
 reference model and self-checking bench; constraints for both modes; the flow
-from synthesis to GDS and hand-off views; equivalence of the placed and routed
-netlists with the RTL; scan shift through all 16 chains of the routed netlist;
-the four-state reset check.
+from synthesis to GDS and hand-off views; the base revision's sign-off;
+scan shift through all 16 chains of the routed netlist; the four-state reset
+check.
 
-Open: the rerun of the whole sign-off after the fixes of r04 (DRC, IR drop
-and the recorded figures in `runs/signoff.csv`), and the ECO revision at
-0.941 ns.
+Open: the ECO revision at 0.941 ns (rounds on the routed base database, its
+own sign-off configuration with a frozen table, and the touched-instance
+count). The VSS drop is 0.05 points under its limit, so the grid has no
+margin left for the ECO.
 
 ## Using the repository
 
