@@ -3,9 +3,8 @@
 
 import argparse
 import re
-import sys
 
-from floorplan_check import Checker, core_box, read_def, read_lef_sizes, read_settings
+from floorplan_check import Checker, core_box, read_def, read_lef_sizes, read_settings, run_check
 
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
@@ -70,13 +69,8 @@ def main():
     check.report("final_utilization", ending <= limit,
                  f"{100 * ending:.1f} % of {core_area:.0f} um2, limit {100 * limit:.0f} %")
 
-    print(f"{'PASS' if check.failures == 0 else 'FAIL'}: {check.failures} of the checks failed")
-    return 1 if check.failures else 0
+    return check.verdict()
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:  # a check that can't run fails
-        print(f"FAIL run: {type(error).__name__}: {error}")
-        sys.exit(1)
+    run_check(main)

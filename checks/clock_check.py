@@ -2,9 +2,8 @@
 """Holds a clock report of the layout flow to the clock tree targets of the settings."""
 
 import argparse
-import sys
 
-from floorplan_check import Checker, read_settings
+from floorplan_check import Checker, read_settings, run_check
 
 
 def read_report(path):
@@ -79,13 +78,8 @@ def main():
         check.report(f"slew {name}", slew <= slew_limit,
                      f"{slew:.1f} ps at {args.slew_corner}, limit {slew_limit:.0f} ps")
 
-    print(f"{'PASS' if check.failures == 0 else 'FAIL'}: {check.failures} of the checks failed")
-    return 1 if check.failures else 0
+    return check.verdict()
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:  # a check that can't run fails
-        print(f"FAIL run: {type(error).__name__}: {error}")
-        sys.exit(1)
+    run_check(main)

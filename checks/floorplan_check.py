@@ -99,6 +99,18 @@ class Checker:
         if not passed:
             self.failures += 1
 
+    def verdict(self):
+        print(f"{'PASS' if self.failures == 0 else 'FAIL'}: {self.failures} of the checks failed")
+        return 1 if self.failures else 0
+
+
+def run_check(main):
+    try:
+        sys.exit(main())
+    except Exception as error:  # a check that can't run fails
+        print(f"FAIL run: {type(error).__name__}: {error}")
+        sys.exit(1)
+
 
 def core_box(design):
     rows = design["rows"]
@@ -329,13 +341,8 @@ def main():
     check.report("scan_stitching", not breaks, "each chain runs from scan_in through SI and QN to scan_out"
                  if not breaks else ", ".join(sorted(set(breaks))[:5]))
 
-    print(f"{'PASS' if check.failures == 0 else 'FAIL'}: {check.failures} of the checks failed")
-    return 1 if check.failures else 0
+    return check.verdict()
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:  # a check that can't run fails
-        print(f"FAIL run: {type(error).__name__}: {error}")
-        sys.exit(1)
+    run_check(main)
