@@ -7,8 +7,9 @@ macros per lane inside. These notes give what the chip needs to place, clock,
 power and test it. The ports and the register map are in the interface
 specification, and the design is described in the specification.
 
-The block is a work in progress and is not signed off yet. The sign-off
-status of each revision is kept in the README.
+The base revision (1.02 GHz) is signed off; the production revision
+(1.0625 GHz) is made from it by timing ECO rounds and is not yet done. The
+sign-off status of each revision is kept in the README.
 
 Views
 =====
@@ -66,7 +67,8 @@ Scan
 ====
 
 The block has full scan with 16 chains between ``scan_in`` and ``scan_out``,
-15 on ``clk`` and one on ``s_axi_aclk``. In scan shift both clocks run at
+15 on ``clk`` and one on ``s_axi_aclk`` (chain 6, from ``scan_in[6]`` to
+``scan_out[6]``). In scan shift both clocks run at
 10 ns, and ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` bypasses
 the reset synchronizers, so the resets act directly from the pins. The chains
 use SDFH flops and therefore invert at every flop. In functional mode
@@ -76,7 +78,9 @@ Power
 =====
 
 The block's M8/M9 mesh is fed at bump pads on M9 with a pitch of 50 um or
-less per rail, which the LEF shows as pad areas. The block meets a static IR
+less per rail. The LEF gives the M9 straps as the supply pins, and the bump
+positions used for analysis are listed in the sign-off configuration's power
+table. The block meets a static IR
 drop of at most 3% per rail from those pads down to its cells, with 4 mW per
 SRAM for analysis. The chip's own drop above the pads adds to this, so the
 chip's IR budget must leave the block its 3%.
