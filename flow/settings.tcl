@@ -15,10 +15,9 @@ set sram_master fakeram_256x64
 set sram_lef $platform_dir/lef/$sram_master.lef
 
 # Liberty by corner: SS (0.63 V, 100 C) for setup, SS and FF for hold, TT for the views
-# and the clock slew. RVT serves the taps and fillers alone, which have no timing, so TT
-# reads LVT and SLVT only. The SRAM has a typical view only, which every corner takes.
+# and the clock slew. The SRAM has a typical view only, which every corner takes.
 set liberty_by_corner {}
-foreach {corner tag flavours} {ss SS {L R SL} ff FF {L R SL} tt TT {L SL}} {
+foreach {corner tag flavours} {ss SS {L R SL} ff FF {L R SL} tt TT {L R SL}} {
   set files {}
   foreach vt $flavours {
     foreach group {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz OA_%sVT_%s_nldm_211120.lib.gz

@@ -86,3 +86,8 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# Outline fixed at RTL freeze: 145.260 x 203.364 um (height 1.4 x width), never grown
+[[goal]]
+figure = "die_area_um2"
+max = 29540.7

@@ -15,10 +15,7 @@ synth = "build/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The kit's usual corners. This machine's copy of the SIMPLE RVT typical Liberty is damaged
-# (overwritten), so the typical corner lists the kit's files without it. The design has no
-# RVT logic cell (RVT serves taps and fill only, which have no timing view), so nothing it
-# uses is left out.
+# The kit's usual corners
 [[corner]]
 name = "SS"
 role = "slow"
@@ -26,22 +23,6 @@ role = "slow"
 [[corner]]
 name = "TT"
 role = "typical"
-lib = [
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_RVT_TT_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_LVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_AO_SLVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_TT_nldm_220122.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_OA_SLVT_TT_nldm_211120.lib.gz",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_SLVT_TT_nldm_220123.lib",
-  "$FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz",
-]
 
 [[corner]]
 name = "FF"
@@ -113,8 +94,3 @@ to_ns = "workload_end_ns"
 [[rebuilt]]
 committed = "signoff/kerria_icu.power.toml"
 built = "build/layout/bumps.toml"
-
-# Outline fixed at RTL freeze (145.260 x 203.364 um)
-[[goal]]
-figure = "die_area_um2"
-max = 29540.7
