@@ -10,19 +10,20 @@ named in the first column.
 
 .. table:: Runs
 
-   ============================ ========= ========== ======= ======== ======== ========== ===== ===========
-   run                          commit    stage      WNS ps  TNS ps   hold ps  overflow   DRC   area um2
-   ============================ ========= ========== ======= ======== ======== ========== ===== ===========
-   r01_first_synthesis          85b7eb4   synthesis  +0.8    0        n/a      n/a        n/a   7,997 cells
-   r02_first_placement          1c70647   placement  +28.8   0        -39      0 (trial)  n/a   16,226 placed
-   r03_first_full_pass          ae96c61   GDS        +30.6   0        +4.4     4          0     9,741 cells
-   r04_first_signoff            ae96c61   sign-off   +82.5   0        +5.6     n/a        271   29,541 die
-   r05_base_signoff             871d87d   sign-off   +81.7   0        +7.5     n/a        0     29,541 die
-   ============================ ========= ========== ======= ======== ======== ========== ===== ===========
+   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
+   run                          commit    stage      WNS ps  TNS ps   hold ps  overflow   DRC   cells  cell area um2
+   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
+   r01_first_synthesis          85b7eb4   synthesis  +0.8    0        n/a      n/a        n/a   54,114 7,997
+   r02_first_placement          1c70647   placement  +28.8   0        -39      0 (trial)  n/a   58,808 9,101
+   r03_first_full_pass          ae96c61   GDS        +30.6   0        +4.4     4          0     65,347 9,741
+   r04_first_signoff            ae96c61   sign-off   +82.5   0        +5.6     n/a        271   65,347 9,741
+   r05_base_signoff             871d87d   sign-off   +81.7   0        +7.5     n/a        0     65,480 9,746
+   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. r04 and r05
 are whole sign-off runs at the base revision's 0.980 ns with extracted parasitics,
 hold at FF, and their DRC column counts markers of the kit's deck beyond those of
-stock blocks; other DRC figures are the router's. The area column gives
-standard-cell area for synthesis and the back end, placed area with taps and
-macros for placement, and the die for sign-off.
+stock blocks; other DRC figures are the router's. The cells column counts standard cells without taps and fill, and the area
+column their area, without the ten SRAMs (6,879.7 um2). The overflow column
+is the global router's demand over the adjusted capacity of the gcell edges
+(tracks held in reserve for detailed routing), not over the real tracks.

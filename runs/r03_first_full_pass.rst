@@ -51,10 +51,28 @@ before the figures above:
   sign-off hold went to +5.6 ps. A flat 20 ps hold margin on every path would
   have added about 6,500 cells.
 
-Global routing ends 2 to 7 tracks over the adjusted capacity next to the SRAM
-pin edges, with free tracks left on every such edge, and detailed routing ends
-with no marker. The gate before detailed routing allows an overflow of 20 and
-a WNS within 3% of the period.
+The overflow of 4 in the route row comes from the global route that the
+detailed routing stage runs for its guides. It is four M6 gcell edges, each
+one track over the adjusted capacity, which holds 10% of the M6 tracks in
+reserve: one at (92.9, 35.3) um, beside the pT SRAM band, and three in a row
+at y = 63.8 um in the array (x = 53.0, 58.7 and 63.8 um). Every one of them
+still had free tracks, as the router's log says:
+
+.. code-block:: text
+
+   [INFO GRT-9010] 4 gcell edges exceed the adjusted capacity by 4 tracks; all have free tracks.
+   M6              542234        146045           26.93%             1 /  0 /  4
+   global route: overflow 4, setup WNS 0.0 ps, limit -28.2 ps
+
+The 6 of the groute row are of the same kind, six gcell edges one track over
+the adjusted capacity, all with free tracks.
+
+Routing went on because the gate before detailed routing allows an overflow
+of up to 20 over the adjusted capacity and a setup WNS within 3% of the
+period, and because demand over the real tracks was zero. Detailed routing
+then ended with no marker. These figures were read again from a rebuild of
+that commit's flow with the router's hooks of commit d48409d, which gave the
+same slack, hold, overflow and cell count as the route row.
 
 Sign-off's ``slack`` and ``electrical`` checks on this layout at 980 ps
 passed, with setup +82.5 ps at SS and hold +5.6 ps at FF. The whole sign-off
