@@ -77,10 +77,23 @@ use SDFH flops and therefore invert at every flop. In functional mode
 Power
 =====
 
-The block's M8/M9 mesh is fed at bump pads on M9 with a pitch of 50 um or
-less per rail. The LEF gives the M9 straps as the supply pins, and the bump
-positions used for analysis are listed in the sign-off configuration's power
-table. The block meets a static IR
-drop of at most 3% per rail from those pads down to its cells, with 4 mW per
-SRAM for analysis. The chip's own drop above the pads adds to this, so the
-chip's IR budget must leave the block its 3%.
+The block's M8/M9 mesh is fed at 16 um bump pads on M9. The IR analysis
+assumes a checkerboard of bumps over the block, in which VDD and VSS alternate
+from site to site along every row and every column, so that each rail has
+bumps along all four edges of the block, with the nearest bumps of one rail
+(diagonal neighbours) at most 50 um apart. Both SRAM bands run along the north
+and south edges and draw most of the current, so an array that alternates
+the rails by whole rows must not be used: in run r06 such a plan left the
+south band 28 um from the nearest VSS bump and the VSS drop went to 3.0%.
+
+The analysis takes the sparsest checkerboard that meets this rule: 5 columns
+by 6 rows of sites at 32.3 x 37.5 um, from pad centres 8 um inside each edge,
+with VDD on the south-west site. Each bump feeds the M9 straps of its own net
+that lie under its pad. The exact points are listed in the sign-off
+configuration's power table (``signoff/kerria_icu.power.toml``, written by
+``make power-sources``). The LEF gives the M9 straps as the supply pins.
+
+On that feed the block meets a static drop of at most 3% per rail from the
+pads down to its cells, with 4 mW per SRAM. The chip's own drop above the pads
+adds to this, so the chip's IR budget must leave the block its 3%. The figures
+of each revision are in the README.

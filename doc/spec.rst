@@ -412,9 +412,16 @@ per SRAM input.
 The power grid uses M1 and M2 rails, M5/M6 straps that are dense over both SRAM
 bands and lighter over the array, and an M8/M9 mesh that carries power only.
 The macros are tied in from M5. Signals route on M2 to M7. The supply enters at
-bump pads on M9, modelled as pad areas at a pitch of 50 um or less per rail.
-For IR analysis each SRAM draws 4 mW (read in each cycle), and the static drop
-must stay at or below 3% of the supply on each rail. At 5 lanes the ten SRAMs give
+16 um bump pads on M9, laid as a checkerboard: the rails alternate from site to
+site along every row and every column, so each rail has bumps along all four
+edges, and the nearest bumps of one rail (diagonal neighbours) stand at most
+50 um apart. The analysis takes the sparsest such array that spans the die,
+5 x 6 sites at 32.3 x 37.5 um with 15 bumps a rail and 49.5 um between the
+nearest bumps of a rail, so a denser array at the chip only lowers the drop.
+Both SRAM bands lie along the north and south edges, which is why neither rail
+may leave an edge without bumps (run r06). For IR analysis each SRAM draws
+4 mW (read in each cycle), and the static drop must stay at or below 3% of the
+supply on each rail. At 5 lanes the ten SRAMs give
 about 1.6 W/mm2 over the core and 3.5 W/mm2 in each SRAM band, so the dense
 straps over the bands are needed (design review R8).
 
