@@ -18,4 +18,6 @@ all: place
 
 include mk/common.mk
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(filter-out mk/common.mk,$(wildcard mk/*.mk)))
+include $(sort $(filter-out mk/common.mk mk/eco.mk,$(wildcard mk/*.mk)))
+# The production revision builds on the base revision's rules.
+include mk/eco.mk

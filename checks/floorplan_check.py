@@ -122,7 +122,7 @@ def core_box(design):
 def cell_area(design, sizes, macro_names):
     total = 0.0
     for name, (master, *_rest) in design["components"].items():
-        if name in macro_names or master.startswith("TAPCELL"):
+        if name in macro_names or master.startswith(("TAPCELL", "FILLER", "DECAP")):
             continue
         width, height = sizes[master]
         total += width * height
@@ -165,7 +165,7 @@ def main():
     placed_core = core_box(design)
     placed_macros = {name for name, value in design["components"].items() if value[0] == sram}
     placed_utilization = (cell_area(design, sizes, placed_macros) + macro_area) / core_area
-    print(f"INFO utilization after placement {100 * placed_utilization:.1f} %")
+    print(f"INFO utilization of the layout, fill aside: {100 * placed_utilization:.1f} %")
 
     # SRAM bands and orientation
     halo_x = float(settings["sram_halo_x"])

@@ -588,6 +588,16 @@ frozen table and its own targets (0.941 ns, touched instances at most 4%), and
 its netlist is proved equivalent to the frozen RTL. Port budgets scale with
 the period, and the SLVT limit and the latency hold in both revisions.
 
+Touched instances are counted against the routed base database by
+``checks/touched.py`` (``make check-touched``). An instance counts once if it
+was added, removed, resized, swapped to another threshold flavour, or moved
+(a new place or orientation). The denominator is the base's instances less
+fill and tap cells: 65,480 standard cells and the 10 SRAMs, 65,490 in all, so
+4% is 2,619 instances. Fill and taps are left out on both sides because they
+are laid anew around every change and carry no function. The base holds
+348,822 fill cells and 4,487 taps, so counting them would make the share look
+about six times smaller than the work done.
+
 RTL freeze
 ----------
 

@@ -1,6 +1,6 @@
 # Testbench: every run in Verilator as sign-off runs it, four-state runs in the simulator
 
-.PHONY: bench sim4 xcheck
+.PHONY: bench sim4 xcheck xcheck-netlist xcheck-netlist-selftest
 
 DESIGN_JSON ?= design.json
 BENCH_DIR := $(BUILD)/bench
@@ -90,3 +90,36 @@ xcheck:
 	grep -m 5 'ERROR\|unknown\|Assert' $$log; \
 	echo "xcheck ($(XCHECK_RTL_DIR)): $$result"; \
 	test $$failed -eq 0
+
+# The same short run on a routed netlist, with the cells' functions from Liberty as the scan
+# shift check writes them (make scan-shift first), and the SRAM and clock gate models. Taps
+# and fill have no pins and no model, so a copy of the netlist leaves them out.
+XCHECK_NETLIST ?= $(LAYOUT_DIR)/final.v
+
+xcheck-netlist:
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck-netlist: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@test -f $(BUILD)/scan/cells.v || { echo "xcheck-netlist: no cell models, run make scan-shift"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/xcheck_netlist
+	@grep -Ev '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(XCHECK_NETLIST) > $(BENCH_DIR)/xcheck_netlist/netlist.v
+	@printf '%s\n' $(BENCH_MODELS) $(BUILD)/scan/cells.v $(BENCH_DIR)/xcheck_netlist/netlist.v $(BENCH_TB) \
+	  > $(BENCH_DIR)/xcheck_netlist/files.f
+	@failed=0; log=$(BENCH_DIR)/xcheck_netlist/xcheck.log; \
+	$(call SIM4_COMMAND,$(BENCH_DIR)/xcheck_netlist/files.f,$(XCHECK_RUN) +period_ns=$(BENCH_PERIOD_NS),1) < /dev/null > $$log 2>&1; status=$$?; \
+	$(bench_verdict); \
+	grep -m 5 'ERROR\|unknown\|Assert' $$log; \
+	echo "xcheck-netlist ($(XCHECK_NETLIST)): $$result"; \
+	test $$failed -eq 0
+
+# The broken case: the output valid register loads its own output, so it never leaves the
+# unknown state that the simulation starts in. The check must fail on it.
+xcheck-netlist-selftest:
+	@test -f $(XCHECK_NETLIST) || { echo "xcheck-netlist-selftest: no netlist $(XCHECK_NETLIST)"; exit 1; }
+	@mkdir -p $(BENCH_DIR)/xcheck_selftest
+	@perl -0pe 's/(u_output\.out_valid\S*\s+\(.*?\.QN\(([^)]+)\),\s*\.D\()[^)]+/$$1$$2/s or die "no out_valid register\n"' \
+	  $(XCHECK_NETLIST) > $(BENCH_DIR)/xcheck_selftest/final.v
+	@if $(MAKE) --no-print-directory xcheck-netlist XCHECK_NETLIST=$(BENCH_DIR)/xcheck_selftest/final.v \
+	    BENCH_DIR=$(BENCH_DIR)/xcheck_selftest > $(BENCH_DIR)/xcheck_selftest/make.log 2>&1; then \
+	  cat $(BENCH_DIR)/xcheck_selftest/make.log; echo "xcheck-netlist-selftest: the broken netlist passed"; exit 1; fi
+	@grep -q 'unknown control output' $(BENCH_DIR)/xcheck_selftest/xcheck_netlist/xcheck.log \
+	  || { tail -n 20 $(BENCH_DIR)/xcheck_selftest/make.log; echo "xcheck-netlist-selftest: failed, but not on an unknown output"; exit 1; }
+	@echo "xcheck-netlist-selftest: the broken netlist failed on an unknown control output"

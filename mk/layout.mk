@@ -55,9 +55,13 @@ FLOORPLAN_CHECK = python3 checks/floorplan_check.py \
 	  asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 FLOORPLAN_BAD := tests/cases/floorplan_bad
 
-check-floorplan: $(LAYOUT_DIR)/place.odb
-	$(FLOORPLAN_CHECK) --settings flow/settings.tcl --def $(LAYOUT_DIR)/place.def \
-	  --floorplan-def $(LAYOUT_DIR)/floorplan.def --chains $(LAYOUT_DIR)/scan_chains.txt
+# FLOORPLAN_DEF and FLOORPLAN_CHAINS hold another layout to them, such as the production one.
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/place.def
+FLOORPLAN_CHAINS ?= $(LAYOUT_DIR)/scan_chains.txt
+
+check-floorplan: $(if $(filter $(LAYOUT_DIR)/place.def,$(FLOORPLAN_DEF)),$(LAYOUT_DIR)/place.odb)
+	$(FLOORPLAN_CHECK) --settings flow/settings.tcl --def $(FLOORPLAN_DEF) \
+	  --floorplan-def $(LAYOUT_DIR)/floorplan.def --chains $(FLOORPLAN_CHAINS)
 
 # The broken case must fail, and on exactly the faults that it was made with
 check-floorplan-selftest:

@@ -45,43 +45,50 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/final_image.tcl
 	  $(LAYOUT_VIEWER) flow/final_image.tcl > $(LAYOUT_DIR)/logs/final_image.log 2>&1 \
 	  || { tail -n 20 $(LAYOUT_DIR)/logs/final_image.log; exit 1; }
 
-# Hand-off views at the base revision's period, each from a session of its own
-VIEWS_DIR := $(BUILD)/views
-VIEWS_PERIOD_PS := 980
+# Hand-off views of a revision, each from a session of its own: GDS, LEF, netlist, SDC per
+# mode, and SPEF and Liberty per corner
 VIEWS_CORNERS := ss tt ff
-VIEWS := $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
-	$(foreach mode,func shift,$(VIEWS_DIR)/$(TOP)_$(mode).sdc) \
-	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEWS_INPUTS := $(LAYOUT_DIR)/final.odb flow/views.tcl $(BACKEND_SHARED)
-VIEWS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) \
-	BACKEND_HOOK=$(PNR_BACKEND_HOOK) \
-	PERIOD=$(VIEWS_PERIOD_PS) VIEWS_DIR=$(VIEWS_DIR) VIEW_SDC=$(LAYOUT_DIR)/views/$(TOP)_func_undriven.sdc
+views_of = $(foreach name,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+	$(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef),$(1)/$(name))
 
-# view: a mode or a corner
+# $(call view_session,VIEW,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS): a mode or a corner
 define view_session
-	@mkdir -p $(VIEWS_DIR) $(LAYOUT_DIR)/logs
-	$(VIEWS_ENV) VIEW=$(1) $(PNR) $(PNR_LOG) $(LAYOUT_DIR)/logs/views_$(1).log flow/views.tcl > /dev/null \
-	  || { tail -n 20 $(LAYOUT_DIR)/logs/views_$(1).log; exit 1; }
+	@mkdir -p $(3) $(2)/logs
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(2) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) \
+	  BACKEND_HOOK=$(PNR_BACKEND_HOOK) PERIOD=$(4) VIEWS_DIR=$(3) VIEW_SDC=$(2)/views/$(TOP)_func_undriven.sdc \
+	  VIEW=$(1) $(PNR) $(PNR_LOG) $(2)/logs/views_$(1).log flow/views.tcl > /dev/null \
+	  || { tail -n 20 $(2)/logs/views_$(1).log; exit 1; }
 endef
 
-$(VIEWS_DIR)/$(TOP)_func.sdc $(VIEWS_DIR)/$(TOP).lef &: $(VIEWS_INPUTS)
-	$(call view_session,func)
-
-$(VIEWS_DIR)/$(TOP)_shift.sdc: $(VIEWS_INPUTS)
-	$(call view_session,shift)
-
+# $(call revision_views,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS)
 # The timing models are written from the functional constraints without set_driving_cell,
 # which would count the port driver into every arc.
-$(LAYOUT_DIR)/views/$(TOP)_func_undriven.sdc: $(VIEWS_DIR)/$(TOP)_func.sdc
-	@mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+define revision_views
+$(2)/$(TOP)_func.sdc $(2)/$(TOP).lef &: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED)
+	$$(call view_session,func,$(1),$(2),$(3))
 
-$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef: $(VIEWS_INPUTS) $(LAYOUT_DIR)/views/$(TOP)_func_undriven.sdc
-	$(call view_session,$*)
+$(2)/$(TOP)_shift.sdc: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED)
+	$$(call view_session,shift,$(1),$(2),$(3))
 
-$(VIEWS_DIR)/$(TOP).v: $(LAYOUT_DIR)/final.odb
-	@mkdir -p $(@D)
-	cp $(LAYOUT_DIR)/final.v $@
+$(1)/views/$(TOP)_func_undriven.sdc: $(2)/$(TOP)_func.sdc
+	@mkdir -p $$(@D)
+	grep -v '^set_driving_cell' $$< > $$@
+
+$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED) $(1)/views/$(TOP)_func_undriven.sdc
+	$$(call view_session,$$*,$(1),$(2),$(3))
+
+$(2)/$(TOP).v: $(1)/final.odb
+	@mkdir -p $$(@D)
+	cp $(1)/final.v $$@
+
+$(2)/$(TOP).gds: $(1)/final.gds
+	@mkdir -p $$(@D)
+	cp $(1)/final.gds $$@
+endef
+
+# Base revision, at 0.980 ns
+VIEWS_DIR := $(BUILD)/views
+$(eval $(call revision_views,$(LAYOUT_DIR),$(VIEWS_DIR),980))
 
 # Supply feed points for sign-off's [power] sources, from the M9 straps of the final DEF
 $(LAYOUT_DIR)/bumps.toml: $(LAYOUT_DIR)/final.odb checks/bumps.py
@@ -93,21 +100,24 @@ CELLS_CHECK = python3 checks/cells_check.py --settings flow/settings.tcl \
 	$(foreach lef,fakeram_256x64 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
 	  asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef)
 
-check-backend: $(LAYOUT_DIR)/final.odb
-	$(CLOCK_CHECK) --report $(LAYOUT_DIR)/reports/finish_clocks.txt
-	$(CELLS_CHECK) --def $(LAYOUT_DIR)/final.def --floorplan-def $(LAYOUT_DIR)/floorplan.def
+# BACKEND_DIR holds another final layout to them, such as the production one.
+BACKEND_DIR ?= $(LAYOUT_DIR)
+
+check-backend: $(BACKEND_DIR)/final.odb
+	$(CLOCK_CHECK) --report $(BACKEND_DIR)/reports/finish_clocks.txt
+	$(CELLS_CHECK) --def $(BACKEND_DIR)/final.def --floorplan-def $(LAYOUT_DIR)/floorplan.def
 
 # Each broken case must fail, and on exactly the faults that it was made with.
 # case folder, check command
 define expect_faults
 	@mkdir -p $(BUILD)/selftest
 	@if $(2) > $(BUILD)/selftest/$(notdir $(1)).log 2>&1; then \
-	  cat $(BUILD)/selftest/$(notdir $(1)).log; echo "check-backend-selftest: $(1) passed"; exit 1; fi
+	  cat $(BUILD)/selftest/$(notdir $(1)).log; echo "$@: $(1) passed"; exit 1; fi
 	@sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(BUILD)/selftest/$(notdir $(1)).log | grep -v '^run$$' | sort \
 	  > $(BUILD)/selftest/$(notdir $(1)).faults
 	@if ! sort $(1)/expected_faults.txt | cmp -s - $(BUILD)/selftest/$(notdir $(1)).faults; then \
-	  cat $(BUILD)/selftest/$(notdir $(1)).log; echo "check-backend-selftest: faults differ from $(1)/expected_faults.txt"; exit 1; fi
-	@echo "check-backend-selftest: $(1) failed on $$(paste -sd, $(BUILD)/selftest/$(notdir $(1)).faults)"
+	  cat $(BUILD)/selftest/$(notdir $(1)).log; echo "$@: faults differ from $(1)/expected_faults.txt"; exit 1; fi
+	@echo "$@: $(1) failed on $$(paste -sd, $(BUILD)/selftest/$(notdir $(1)).faults)"
 endef
 
 check-backend-selftest:
@@ -119,7 +129,7 @@ cts: $(LAYOUT_DIR)/cts.odb
 groute: $(LAYOUT_DIR)/groute.odb
 route: $(LAYOUT_DIR)/route.odb
 finish: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds $(LAYOUT_DIR)/final.png $(LAYOUT_DIR)/bumps.toml
-views: $(VIEWS)
+views: $(call views_of,$(VIEWS_DIR))
 
 # The sign-off configuration takes its supply feed points from a committed copy of the bump list
 signoff/$(TOP).power.toml: $(LAYOUT_DIR)/bumps.toml
