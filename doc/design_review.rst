@@ -4,7 +4,8 @@ Design review
 
 The plan was reviewed twice before design work, by working concrete cases
 through it. Findings R1 to R9 come from the first review and S1 to S5 from the
-second. Each row gives the failing case, the fix now in the specification, and
+second. T1 to T5 come from the review of the supply feed plan, which changed
+before netlist freeze (run r06). Each row gives the failing case, the fix now in the specification, and
 the bench run or flow step that covers it. Bench runs are runs of
 ``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
 
@@ -80,8 +81,9 @@ the bench run or flow step that covers it. Bench runs are runs of
        with point feeds give 3.5 to 5.9% static drop.
      - moderate
      - Dense M5/M6 straps over both SRAM bands, an M8/M9 mesh, and bump pads
-       at 50 um pitch or less per rail.
-     - sign-off's ir check (run r05: VDD 1.94%, VSS 2.95%)
+       with the nearest bumps of a rail at most 50 um apart, on a
+       checkerboard since T1.
+     - sign-off's ir check in runs r07 (base) and r08 (production)
    * - R9
      - Six macros with a channel each need 148 um, wider than the outline at
        6 lanes.
@@ -127,3 +129,41 @@ the bench run or flow step that covers it. Bench runs are runs of
      - The counter adds, per frame, the lanes that lose their first-round
        claim. Second-round collisions add nothing.
      - counters, arbitration
+   * - T1
+     - Rails alternating by rows put the lowest VSS bumps 27.7 um above the
+       south edge, so the pT SRAM band drew its current along the M9 straps
+       and VSS read 3.005% at the 0.941 ns workload (run r06).
+     - serious
+     - A checkerboard of bumps, so that each rail has bumps along all four
+       edges.
+     - sign-off's ir check in runs r07 (base) and r08 (production)
+   * - T2
+     - Pads placed on the nearest strap of their net could hang 3.1 um past
+       the west edge and 2.6 um past the east edge, and then stood at places
+       that the integration notes did not give.
+     - moderate
+     - Each pad moves onto the nearest strap of its net that keeps it inside
+       the die. The integration notes list every pad centre.
+     - the pad table in the integration notes, written from the power table
+   * - T3
+     - The rule that the chip was given (50 um between a rail's nearest
+       bumps) is met by arrays at other sites, such as a 35 um checkerboard
+       shifted by 34 um, which leaves the south band 30 um on average from a
+       VSS bump.
+     - moderate
+     - The chip must place bumps at the analysed sites. Only further bumps
+       beside them are allowed for, since they can only lower the drop.
+     - the integration notes' power section
+   * - T4
+     - A pad 16 um wide drawn on M9 would cover straps of both rails.
+     - moderate
+     - The pads stand above M9 and each joins only the strap of its own net
+       under its centre, as the analysis feeds it.
+     - the specification's floorplan section and the integration notes
+   * - T5
+     - The feed script checked its pitch and pad spacing on the sites, before
+       it moved each pad onto a strap, so the written pads could break both.
+     - minor
+     - Both rules are checked on the pads as written, with at least 2 um
+       between pads.
+     - ``checks/bumps.py`` stops on a breach, as with ``--pitch 35``

@@ -7,29 +7,36 @@ macros per lane inside. These notes give what the chip needs to place, clock,
 power and test it. The ports and the register map are in the interface
 specification, and the design is described in the specification.
 
-The base revision (1.02 GHz) is signed off; the production revision
-(1.0625 GHz) is made from it by timing ECO rounds and is not yet done. The
-sign-off status of each revision is kept in the README.
+The block comes in two revisions with one layout. The base revision runs at
+1.02 GHz (0.980 ns) and goes on the first engineering run. The production
+revision runs at 1.0625 GHz (0.941 ns) and is made from the routed base
+database by timing ECO rounds, so its floorplan, pins, macros and power grid
+are the base's. The sign-off status of each is kept in the README, and the
+touched instances of each round in runs/.
 
 Views
 =====
 
-``make`` builds the hand-off views for each revision (1.02 GHz base and
-1.0625 GHz ECO):
+``make views`` builds the base revision's views in ``build/views`` and
+``make eco-views`` the production revision's in ``build/eco/views``. Each
+folder holds the same set, and every view belongs to the revision of its
+folder only:
 
-======= ==========================================================
-view    contents
-======= ==========================================================
-GDS     the block's layout, with the SRAM macros as cell references (the PDK has only their abstract)
-LEF     abstract with pins, obstructions and the M9 power pad areas
-Liberty timing model per corner (SS for setup, SS and FF for hold)
-netlist the final netlist with scan chains stitched
-SPEF    extracted parasitics per corner
-SDC     constraints per mode (``func`` and ``shift``)
-======= ==========================================================
+========================== =================================================================================================================================
+view                       contents
+========================== =================================================================================================================================
+``kerria_icu.gds``         the block's layout, with the SRAM macros as cell references (the PDK has only their abstract)
+``kerria_icu.lef``         abstract with pins, obstructions and the M9 supply straps as pins
+``kerria_icu_CORNER.lib``  timing model for SS, TT and FF, each written in a session of its own from the functional constraints without ``set_driving_cell``
+``kerria_icu.v``           the final netlist with the 16 scan chains stitched
+``kerria_icu_CORNER.spef`` extracted parasitics for SS, TT and FF
+``kerria_icu_MODE.sdc``    constraints for ``func`` and ``shift``, at the revision's period
+========================== =================================================================================================================================
 
 The SRAM Liberty model is typical-only, so SRAM-bound timing in these views is
-an estimate.
+an estimate. While no ECO round has changed the database, the production
+revision's GDS, LEF, netlist and SPEF equal the base's, and only its Liberty
+models and SDC differ, by their period.
 
 Pins
 ====
@@ -49,8 +56,22 @@ with rising edges aligned, because the crossings between the two domains are
 timed single-cycle paths. The chip must keep the two clock pins within 20 ps of
 each other, which the block's constraints already add to the uncertainty
 between the clocks. The block balances its ``s_axi_aclk`` tree to its ``clk``
-tree. Port budgets are shares of the period and are given in the
-specification.
+tree. Port budgets are shares of the period, counted from the mean clock
+arrival at the port registers, so they scale with the revision:
+
+============================== ===================== =============== =====================
+ports                          share                 base (0.980 ns) production (0.941 ns)
+============================== ===================== =============== =====================
+``seg_*`` inputs               40%                   392 ps          376 ps
+``cand_*`` inputs              50%                   490 ps          471 ps
+``out_*`` outputs              45%                   441 ps          424 ps
+``s_axi_*`` inputs and outputs 50% of ``s_axi_aclk`` 980 ps          941 ps
+other ports in ``func``        50%                   490 ps          471 ps
+all ports in ``shift``         40% of 10 ns          4 ns            4 ns
+============================== ===================== =============== =====================
+
+Each port is driven by ``BUFx4_ASAP7_75t_L`` and loads 4 fF in the analysis,
+and the minimum external delay is zero.
 
 Resets
 ======
@@ -77,21 +98,39 @@ use SDFH flops and therefore invert at every flop. In functional mode
 Power
 =====
 
-The block's M8/M9 mesh is fed at 16 um bump pads on M9. The IR analysis
-assumes a checkerboard of bumps over the block, in which VDD and VSS alternate
-from site to site along every row and every column, so that each rail has
-bumps along all four edges of the block, with the nearest bumps of one rail
-(diagonal neighbours) at most 50 um apart. Both SRAM bands run along the north
-and south edges and draw most of the current, so an array that alternates
-the rails by whole rows must not be used: in run r06 such a plan left the
-south band 28 um from the nearest VSS bump and the VSS drop went to 3.0%.
+The block's M8/M9 mesh is fed at 16 um bump pads above M9. Each pad joins
+only the M9 strap of its own net under its centre (one strap, since a net's
+straps repeat every 10.8 um and the rails alternate 5.4 um apart). The IR
+analysis takes a checkerboard of bumps over the block, in which VDD and VSS
+alternate from site to site along every row and every column, so that each
+rail has bumps along all four edges. Both SRAM bands run along the north and
+south edges and draw most of the current, so an array that alternates the
+rails by whole rows must not be used: in run r06 such a plan left the south
+band 28 um from the nearest VSS bump and the VSS drop went to 3.0%.
 
-The analysis takes the sparsest checkerboard that meets this rule: 5 columns
-by 6 rows of sites at 32.3 x 37.5 um, from pad centres 8 um inside each edge,
-with VDD on the south-west site. Each bump feeds the M9 straps of its own net
-that lie under its pad. The exact points are listed in the sign-off
-configuration's power table (``signoff/kerria_icu.power.toml``, written by
-``make power-sources``). The LEF gives the M9 straps as the supply pins.
+The chip must place bumps at the sites below, in the block's coordinates
+(um, origin at the die's lower left corner). They form 5 columns by 6 rows of
+sites at 32.3 x 37.5 um, with VDD on the south-west site, each pad moved onto
+the nearest strap of its net that keeps it inside the die. The nearest bumps
+of a rail stand at most 49.54 um apart, and pads at least 11 um apart.
+
+====== ==================== ====================
+y      VDD pads at x        VSS pads at x
+====== ==================== ====================
+8.00   10.26, 75.06, 129.06 37.26, 102.06
+45.47  42.66, 107.46        15.66, 69.66, 134.46
+82.95  10.26, 75.06, 129.06 37.26, 102.06
+120.42 42.66, 107.46        15.66, 69.66, 134.46
+157.89 10.26, 75.06, 129.06 37.26, 102.06
+195.36 42.66, 107.46        15.66, 69.66, 134.46
+====== ==================== ====================
+
+The exact feed points of the analysis, three along the strap under each pad,
+are listed in the sign-off configuration's power table
+(``signoff/kerria_icu.power.toml``, written by ``make power-sources``).
+Further bumps of a rail beside these can only lower the drop. An array that
+meets the same 50 um rule at other sites is not covered by the analysis. The
+LEF gives the M9 straps as the supply pins.
 
 On that feed the block meets a static drop of at most 3% per rail from the
 pads down to its cells, with 4 mW per SRAM. The chip's own drop above the pads

@@ -412,14 +412,18 @@ per SRAM input.
 The power grid uses M1 and M2 rails, M5/M6 straps that are dense over both SRAM
 bands and lighter over the array, and an M8/M9 mesh that carries power only.
 The macros are tied in from M5. Signals route on M2 to M7. The supply enters at
-16 um bump pads on M9, laid as a checkerboard: the rails alternate from site to
-site along every row and every column, so each rail has bumps along all four
-edges, and the nearest bumps of one rail (diagonal neighbours) stand at most
-50 um apart. The analysis takes the sparsest such array that spans the die,
-5 x 6 sites at 32.3 x 37.5 um with 15 bumps a rail and 49.5 um between the
-nearest bumps of a rail, so a denser array at the chip only lowers the drop.
-Both SRAM bands lie along the north and south edges, which is why neither rail
-may leave an edge without bumps (run r06). For IR analysis each SRAM draws
+16 um bump pads above M9, laid as a checkerboard: the rails alternate from site
+to site along every row and every column, so each rail has bumps along all
+four edges, and the nearest bumps of one rail (diagonal neighbours) stand at
+most 50 um apart. Each pad joins only the M9 strap of its own net under its
+centre. The analysis takes the sparsest such array that spans the die, 5 x 6
+sites at 32.3 x 37.5 um with 15 bumps a rail, each pad moved onto the nearest
+strap of its net that keeps it inside the die, which leaves the nearest bumps
+of a rail at most 49.54 um apart. The chip must place bumps at these sites.
+Further bumps of a rail beside them can only lower the drop, but an array
+that meets the 50 um rule at other sites is not covered by the analysis. Both
+SRAM bands lie along the north and south edges, which is why neither rail may
+leave an edge without bumps (run r06). For IR analysis each SRAM draws
 4 mW (read in each cycle), and the static drop must stay at or below 3% of the
 supply on each rail. At 5 lanes the ten SRAMs give
 about 1.6 W/mm2 over the core and 3.5 W/mm2 in each SRAM band, so the dense
@@ -544,7 +548,7 @@ With a separate channel per macro, six lanes would need 148 um and would not
 fit (design review R9). At 5 lanes the two bands leave about 100 um of height
 for the match array, where the 774 west pins enter at their rows. That is an
 average of about 130 nm per pin, or about 260 nm per pin on each of M4 and M6.
-The M9 pads at 50 um pitch form about a 3 x 4 array per rail at 5 lanes.
+The M9 bumps form a checkerboard of 5 x 6 sites at 5 lanes, 15 bumps a rail.
 
 Lane count
 ----------
