@@ -1,6 +1,6 @@
-==================================
+===================================
 r01: first synthesis and lane count
-==================================
+===================================
 
 The whole RTL was synthesized at 941 ps at SS with LVT and SLVT cells, at
 ``LANES`` = 5 and 4, to set the lane count by the rule in the specification.
