@@ -17,8 +17,24 @@ $(ECO_DIR)/round0/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(@D)/reports
 	cp $(LAYOUT_DIR)/reports/finish_clocks.txt $(@D)/reports/
 
+# Round 1: hold at FF back to the flow's margin on extracted wires (run r09)
+ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) PERIOD=$(ECO_PERIOD_PS) \
+	SIGNOFF_MODE=impl BACKEND_HOOK=$(PNR_BACKEND_HOOK)
+
+STAMP_VARS_eco_round1 := PLATFORM_DIR ECO_PERIOD_PS
+$(eval $(call content_stamp,eco_round1,$(ECO_DIR)/round0/final.odb $(BACKEND_SHARED) flow/eco_round.tcl))
+$(BUILD)/stamp/eco_round1.sum: $(ECO_DIR)/round0/final.odb
+
+$(ECO_DIR)/round1/final.odb: $(BUILD)/stamp/eco_round1.sum
+	@rm -rf $(@D)
+	@mkdir -p $(@D)/logs
+	$(ECO_ENV) LAYOUT_DIR=$(@D) ECO_IN=$(ECO_DIR)/round0 $(PNR) $(PNR_LOG) $(@D)/logs/eco.log flow/eco_round.tcl \
+	  > /dev/null || { tail -n 20 $(@D)/logs/eco.log; exit 1; }
+	cp $(ECO_DIR)/round0/scan_chains.txt $(@D)/
+	$(call merge_gds,$(@D))
+
 # The production database is the last round's.
-ECO_LAST_ROUND := round0
+ECO_LAST_ROUND := round1
 
 $(ECO_FINAL)/final.odb: $(ECO_DIR)/$(ECO_LAST_ROUND)/final.odb
 	@rm -rf $(@D)

@@ -33,11 +33,17 @@ GDS_LEFS := $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7
 	asap7sc7p5t_28_SL_1x_220121a fakeram_256x64,$(PLATFORM_DIR)/lef/$(lef).lef)
 GDS_CELLS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 
-$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/merge_gds.py
+# $(call merge_gds,LAYOUT_DIR): the GDS of that folder's final DEF
+define merge_gds
+	@mkdir -p $(1)/logs
 	klayout -zz -r flow/merge_gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(GDS_LEFS)" \
-	  -rd cells="$(GDS_CELLS)" -rd design=$(TOP) -rd def_file=$(LAYOUT_DIR)/final.def -rd gds_file=$@ \
-	  -rd empty_allowed='^fakeram_' > $(LAYOUT_DIR)/logs/gds.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/logs/gds.log; exit 1; }
-	@grep '^merge_gds' $(LAYOUT_DIR)/logs/gds.log
+	  -rd cells="$(GDS_CELLS)" -rd design=$(TOP) -rd def_file=$(1)/final.def -rd gds_file=$(1)/final.gds \
+	  -rd empty_allowed='^fakeram_' > $(1)/logs/gds.log 2>&1 || { tail -n 20 $(1)/logs/gds.log; exit 1; }
+	@grep '^merge_gds' $(1)/logs/gds.log
+endef
+
+$(LAYOUT_DIR)/final.gds: $(LAYOUT_DIR)/final.odb flow/merge_gds.py
+	$(call merge_gds,$(LAYOUT_DIR))
 
 $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/final_image.tcl
 	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(LAYOUT_DIR) \

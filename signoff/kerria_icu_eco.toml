@@ -111,3 +111,11 @@ built = "$layout/bumps.toml"
 [[goal]]
 figure = "period_ns"
 max = 0.941
+
+# Touched instances, as a share of the base's 65,490 instances less fill and taps (65,480 cells
+# and 10 SRAMs). A cell that is both resized and moved counts twice here, so this share is an
+# upper bound on the one that checks/touched.py gives.
+[[goal]]
+figure = "touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65490"
+max = 4.0
