@@ -45,8 +45,8 @@ the bench run or flow step that covers it. Bench runs are runs of
      - All implementation steps aim at 0.941 ns from the first run and the base is signed
        off at 0.980 ns. The SA/SB choice is made at 0.941 ns before RTL
        freeze.
-     - placed timing at 0.941 ns (run r02), the ECO's touched-instance count
-       (planned)
+     - placed timing at 0.941 ns (run r02), the production revision's
+       touched-instance count (``make check-touched``, run r09)
    * - R4
      - Writing pT entry 7 alone commits it with a stale low half, so entry 6
        takes another entry's codes. The macro has no write mask.

@@ -616,3 +616,16 @@ The outline was fixed at the same time. The die is 145.260 x 203.364 um
 (29,540.7 um2, height 1.4000 times the width), the core 140.940 x 198.990 um,
 from 56.2% starting utilization of the first 5-lane netlist after the scan
 swap. The floorplan script takes these figures and never grows them.
+
+Netlist freeze
+--------------
+
+The netlist was frozen after the base revision passed sign-off again in run
+r07. From then on the RTL, the logic function, the floorplan, the macros, the
+pins and the power grid stay as they are, and ``make`` rebuilds the same base
+database from every commit from 84f6ebc on (the final DEF is the same byte for
+byte). The supply feed plan handed to the chip is that of commit 201e3f3. The
+production revision starts from that database, and its sign-off configuration
+holds it to the freeze with a frozen table (ports, pin shapes, pin order,
+outline, logic, and the M8 and M9 layers of the supply mesh).
+

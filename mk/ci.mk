@@ -1,4 +1,5 @@
-# Continuous integration: function checks of the sign-off command beside the flow through placement
+# Continuous integration: function checks of the sign-off command beside the flow through placement.
+# The production revision's configuration is held to the lock and its design file at every landing.
 
 .PHONY: ci ci-function ci-layout
 
@@ -11,6 +12,7 @@ ci:
 
 ci-function:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function
+	signoff run signoff/$(TOP)_eco.toml --only lock,design -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_eco
 
 # The placed, scan-stitched netlist is proved equal to the RTL, and the placed DEF held to the
 # constraints' limits (early sign-off) and to the floorplan and scan targets.

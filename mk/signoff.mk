@@ -39,22 +39,26 @@ signoff-own:
 	done; \
 	exit $$status
 
-# More draws of the DRC windows on each revision's GDS, each in a run of its own, and the
-# windows that all the draws of a revision covered together with its whole run's
+# More draws of the DRC windows on a revision's GDS, each in a run of its own, and the windows
+# that the draws covered together with the revision's whole run
 DRC_SEEDS_BASE := 11 12 13 14
 DRC_SEEDS_ECO := 21 22 23 24
 DRC_WINDOWS = python3 checks/drc_windows.py --die $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
 
-.PHONY: drc-seeds
+.PHONY: drc-seeds drc-seeds-eco
+
+# $(call drc_draws,CONFIG NAME,SEEDS,FOLDER PREFIX)
+define drc_draws
+	@status=0; \
+	for seed in $(2); do \
+	  signoff run signoff/$(1).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(3)_$$seed || status=1; \
+	done; \
+	$(DRC_WINDOWS) $(BUILD)/signoff/$(1) $(foreach seed,$(2),$(BUILD)/signoff/$(3)_$(seed)) || status=1; \
+	exit $$status
+endef
 
 drc-seeds:
-	@status=0; \
-	for seed in $(DRC_SEEDS_BASE); do \
-	  signoff run signoff/$(TOP).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/drc_base_$$seed || status=1; \
-	done; \
-	for seed in $(DRC_SEEDS_ECO); do \
-	  signoff run signoff/$(TOP)_eco.toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/drc_eco_$$seed || status=1; \
-	done; \
-	$(DRC_WINDOWS) $(BUILD)/signoff/$(TOP) $(foreach seed,$(DRC_SEEDS_BASE),$(BUILD)/signoff/drc_base_$(seed)) || status=1; \
-	$(DRC_WINDOWS) $(BUILD)/signoff/$(TOP)_eco $(foreach seed,$(DRC_SEEDS_ECO),$(BUILD)/signoff/drc_eco_$(seed)) || status=1; \
-	exit $$status
+	$(call drc_draws,$(TOP),$(DRC_SEEDS_BASE),drc_base)
+
+drc-seeds-eco:
+	$(call drc_draws,$(TOP)_eco,$(DRC_SEEDS_ECO),drc_eco)

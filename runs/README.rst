@@ -18,12 +18,17 @@ named in the first column.
    r03_first_full_pass          ae96c61   GDS        +30.6   0        +4.4     4          0     65,347 9,741
    r04_first_signoff            ae96c61   sign-off   +82.5   0        +5.6     n/a        271   65,347 9,741
    r05_base_signoff             871d87d   sign-off   +81.7   0        +7.5     n/a        0     65,480 9,746
+   r06_supply_feed              84f6ebc   power, ir  n/a     n/a      n/a      n/a        n/a   65,480 9,746
+   r07_base_resign              6581542   sign-off   +81.7   0        +7.5     n/a        0     65,480 9,746
+   r08_eco_round0               1a375af   sign-off   +42.7   0        +7.5     n/a        0     65,480 9,746
    ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
 
-In r01 the slack is synthesis's own estimate with its wire model. r04 and r05
-are whole sign-off runs at the base revision's 0.980 ns with extracted parasitics,
-hold at FF, and their DRC column counts markers of the kit's deck beyond those of
-stock blocks; other DRC figures are the router's. The cells column counts standard cells without taps and fill, and the area
+In r01 the slack is synthesis's own estimate with its wire model. r04, r05 and
+r07 are whole sign-off runs at the base revision's 0.980 ns, and r08 is one of
+the production revision at 0.941 ns, all with extracted parasitics and hold at
+FF. Their DRC column counts markers of the kit's deck beyond those of stock
+blocks; other DRC figures are the router's. r06 measured power and static
+drop alone. The cells column counts standard cells without taps and fill, and the area
 column their area, without the ten SRAMs (6,879.7 um2). The overflow column
 is the global router's demand over the adjusted capacity of the gcell edges
 (tracks held in reserve for detailed routing), not over the real tracks.

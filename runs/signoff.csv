@@ -16,3 +16,20 @@ kerria_icu,setup_slack_ns,0.081703
 kerria_icu,synth_cells,54114
 kerria_icu,timed_endpoints,42826
 kerria_icu,wire_length_um,578121
+kerria_icu_eco,bench_frames_per_cycle,1
+kerria_icu_eco,bench_latency_cycles,10
+kerria_icu_eco,bench_workload_end_ns,14538
+kerria_icu_eco,bench_workload_start_ns,11699
+kerria_icu_eco,cell_area_um2,9746.48
+kerria_icu_eco,core_area_um2,28045.7
+kerria_icu_eco,die_area_um2,29540.7
+kerria_icu_eco,excepted_endpoints,4
+kerria_icu_eco,exceptions,6
+kerria_icu_eco,hold_slack_ns,0.007474
+kerria_icu_eco,max_delays_ns,1.882
+kerria_icu_eco,period_ns,0.941
+kerria_icu_eco,power_mw,124.633
+kerria_icu_eco,setup_slack_ns,0.042703
+kerria_icu_eco,synth_cells,54114
+kerria_icu_eco,timed_endpoints,42826
+kerria_icu_eco,wire_length_um,578121
