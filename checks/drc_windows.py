@@ -7,9 +7,10 @@ import glob
 import math
 import os
 import statistics
-import sys
 
 import klayout.db as db
+
+from floorplan_check import run_check
 
 
 def window_of(path, columns, rows, width, height):
@@ -55,8 +56,4 @@ def main():
 
 
 if __name__ == "__main__":
-    try:
-        sys.exit(main())
-    except Exception as error:  # a count that can't be made fails
-        print(f"FAIL run: {type(error).__name__}: {error}")
-        sys.exit(1)
+    run_check(main)

@@ -34,9 +34,11 @@ view                       contents
 ========================== =================================================================================================================================
 
 The SRAM Liberty model is typical-only, so SRAM-bound timing in these views is
-an estimate. While no ECO round has changed the database, the production
-revision's GDS, LEF, netlist and SPEF equal the base's, and only its Liberty
-models and SDC differ, by their period.
+an estimate. The production revision's database is the base's with the 34
+delay buffers of ECO round 1 (run r09) and the wires of the nets that they
+split. Its pins, outline and supply mesh are the base's, and its LEF differs
+only in the routing obstructions near those nets. Its Liberty models and SDC
+are written at 0.941 ns.
 
 Pins
 ====

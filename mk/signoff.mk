@@ -11,7 +11,7 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish views power-sources eco eco-views || status=1; \
+	$(MAKE) --no-print-directory finish views eco eco-views || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \

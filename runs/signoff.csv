@@ -32,4 +32,5 @@ kerria_icu_eco,power_mw,124.633
 kerria_icu_eco,setup_slack_ns,0.042703
 kerria_icu_eco,synth_cells,54114
 kerria_icu_eco,timed_endpoints,42826
+kerria_icu_eco,touched_pct,0.0519163
 kerria_icu_eco,wire_length_um,578121

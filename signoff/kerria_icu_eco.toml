@@ -16,13 +16,17 @@ synth = "build/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The base database is the start. Its ports, pin shapes, pin order and outline were frozen at
-# netlist freeze, as was its logic function (rounds may only resize, buffer and swap), and M8
-# and M9 carry nothing but the supply mesh, which was frozen with the power grid.
+# The base database is the start, and what netlist freeze fixed must not move.
 [frozen]
 start = "$base/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "logic"]
-layers = ["M8", "M9"]
+keep = [
+    "ports",      # the chip wires to the same ports
+    "pins",       # pin shapes are frozen with the floorplan
+    "pin_order",  # the link layer and the sorter abut in that order
+    "outline",    # die and core are fixed at RTL freeze and never grown
+    "logic",      # rounds may resize, buffer and swap, never change the function
+]
+layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
 reason = "netlist freeze: RTL, function, floorplan, macros, pins and power grid stay as signed off in the base revision"
 
 [[corner]]
