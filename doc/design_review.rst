@@ -83,7 +83,8 @@ the bench run or flow step that covers it. Bench runs are runs of
      - Dense M5/M6 straps over both SRAM bands, an M8/M9 mesh, and bump pads
        with the nearest bumps of a rail at most 50 um apart, on a
        checkerboard since T1.
-     - sign-off's ir check in runs r07 (base) and r08 (production)
+     - sign-off's ir check in runs r08 and r09 (VDD at most 2.53%, VSS at most
+       2.59%)
    * - R9
      - Six macros with a channel each need 148 um, wider than the outline at
        6 lanes.
@@ -136,7 +137,8 @@ the bench run or flow step that covers it. Bench runs are runs of
      - serious
      - A checkerboard of bumps, so that each rail has bumps along all four
        edges.
-     - sign-off's ir check in runs r07 (base) and r08 (production)
+     - sign-off's ir check in runs r08 and r09 (VDD at most 2.53%, VSS at most
+       2.59%)
    * - T2
      - Pads placed on the nearest strap of their net could hang 3.1 um past
        the west edge and 2.6 um past the east edge, and then stood at places

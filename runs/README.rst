@@ -10,23 +10,27 @@ named in the first column.
 
 .. table:: Runs
 
-   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
-   run                          commit    stage      WNS ps  TNS ps   hold ps  overflow   DRC   cells  cell area um2
-   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
-   r01_first_synthesis          85b7eb4   synthesis  +0.8    0        n/a      n/a        n/a   54,114 7,997
-   r02_first_placement          1c70647   placement  +28.8   0        -39      0 (trial)  n/a   58,808 9,101
-   r03_first_full_pass          ae96c61   GDS        +30.6   0        +4.4     4          0     65,347 9,741
-   r04_first_signoff            ae96c61   sign-off   +82.5   0        +5.6     n/a        271   65,347 9,741
-   r05_base_signoff             871d87d   sign-off   +81.7   0        +7.5     n/a        0     65,480 9,746
-   r06_supply_feed              84f6ebc   power, ir  n/a     n/a      n/a      n/a        n/a   65,480 9,746
-   r07_base_resign              6581542   sign-off   +81.7   0        +7.5     n/a        0     65,480 9,746
-   r08_eco_round0               1a375af   sign-off   +42.7   0        +7.5     n/a        0     65,480 9,746
-   ============================ ========= ========== ======= ======== ======== ========== ===== ====== =============
+   ====================== ======= ============ ====== ====== ======= ========= === ====== =============
+   run                    commit  stage        WNS ps TNS ps hold ps overflow  DRC cells  cell area um2
+   ====================== ======= ============ ====== ====== ======= ========= === ====== =============
+   r01_first_synthesis    85b7eb4 synthesis    +0.8   0      n/a     n/a       n/a 54,114 7,997
+   r02_first_placement    1c70647 placement    +28.8  0      -39     0 (trial) n/a 58,808 9,101
+   r03_first_full_pass    ae96c61 GDS          +30.6  0      +4.4    4         0   65,347 9,741
+   r04_first_signoff      ae96c61 sign-off     +82.5  0      +5.6    n/a       271 65,347 9,741
+   r05_base_signoff       871d87d sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
+   r06_supply_feed        84f6ebc power, ir    n/a    n/a    n/a     n/a       n/a 65,480 9,746
+   r07_base_resign        6581542 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
+   r08_eco_round0         1a375af sign-off (P) +42.7  0      +7.5    n/a       0   65,480 9,746
+   r09_eco_round1_release d2cd42d ECO round 1  +33.0  0      +10.1   n/a       0   65,514 9,749
+   r09_eco_round1_release 8ac6cb0 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
+   r09_eco_round1_release ff67a21 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
+   ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
-In r01 the slack is synthesis's own estimate with its wire model. r04, r05 and
-r07 are whole sign-off runs at the base revision's 0.980 ns, and r08 is one of
-the production revision at 0.941 ns, all with extracted parasitics and hold at
-FF. Their DRC column counts markers of the kit's deck beyond those of stock
+In r01 the slack is synthesis's own estimate with its wire model. The
+sign-off rows are whole sign-off runs with extracted parasitics and hold at
+FF, at the base revision's 0.980 ns or, where marked (P), at the production
+revision's 0.941 ns. The ECO round 1 row is the flow's own timing of the round
+on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
 blocks; other DRC figures are the router's. r06 measured power and static
 drop alone. The cells column counts standard cells without taps and fill, and the area
 column their area, without the ten SRAMs (6,879.7 um2). The overflow column

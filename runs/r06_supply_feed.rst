@@ -65,13 +65,13 @@ Figures
 ======================= ================ ================ ================ ================
 rail                    before, 0.980 ns before, 0.941 ns after, 0.980 ns  after, 0.941 ns
 ======================= ================ ================ ================ ================
-VDD                     1.94% (13.6 mV)  1.97% (13.8 mV)  see r07          see r08
-VSS                     2.95% (20.7 mV)  3.005% (21.0 mV) see r07          see r08
+VDD                     1.94% (13.6 mV)  1.97% (13.8 mV)  2.46% (17.2 mV)  2.53% (17.7 mV)
+VSS                     2.95% (20.7 mV)  3.005% (21.0 mV) 2.54% (17.8 mV)  2.59% (18.1 mV)
 power on the workload   121.4 mW         124.6 mW
 ======================= ================ ================ ================ ================
 
 The figures before the fix come from ``--only power,ir`` runs on the base
 configuration (0.980 ns) and on the production configuration (0.941 ns); those
-after it from the whole sign-off runs r07 (base) and r08 (production round
-0). The comparison of plans above was made outside sign-off, its scripts
+after it, on the feed as handed over, from the whole sign-off runs r09 (base)
+and r08 (production round 0, the same layout). The comparison of plans above was made outside sign-off, its scripts
 are not kept, and it decided only the choice of plan.

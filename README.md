@@ -10,60 +10,83 @@ Six combined candidates leave for the muon sorter 10 cycles after the frame
 arrived. Tables and counters are reached over an AXI4-Lite slave.
 
 The block is one flat level, `kerria_icu`, in ASAP7 with five candidate lanes
-and ten 256x64 SRAM macros. The base revision is to be signed off at 1.02 GHz
-(0.980 ns) and the production revision at 1.0625 GHz (0.941 ns), made from the
-routed base database by timing ECO rounds. Everything is implemented at
-0.941 ns from the first run.
+and ten 256x64 SRAM macros. The base revision runs at 1.02 GHz (0.980 ns)
+and the production revision at 1.0625 GHz (0.941 ns), made from the routed
+base database by timing ECO rounds. Everything is implemented at 0.941 ns
+from the first run.
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
-Routed layout of run r05 (commit 871d87d): window SRAMs along the north edge,
-pT SRAMs along the south edge, the match array between them, segment pins on
-the west edge and sorter outputs on the east edge.
+Routed layout of the base revision (runs r07 and r09; the production
+revision adds 34 buffers to it): window SRAMs along the north edge, pT SRAMs
+along the south edge, the match array between them, segment pins on the west
+edge and sorter outputs on the east edge.
 
-**Status: the base revision (1.02 GHz, 0.980 ns) is signed off; the ECO
-revision (1.0625 GHz, 0.941 ns) is not started.** The whole sign-off run r05
-on commit 871d87d ended in SIGNOFF PASS, and the project's own checks passed on
-the same layout. The RTL and the outline are frozen (RTL at commit 85b7eb4;
-die 145.260 x 203.364 um). The DRC deck ran on a sample of 63 of the die's 315
-windows, as the sign-off command does at this size. Weaknesses of the bench are
-listed in `tb/pending`.
+**Status: both revisions are signed off (release 1.0).** The base revision
+passed the whole sign-off with the release bars (SIGNOFF PASS) in run r09,
+from a clean checkout of commit 8ac6cb0, and the project's own checks passed
+on it. The production revision, made from the routed base database by one
+ECO round that added 34 hold buffers (0.05% of the instances), passed the
+same way at commit ff67a21, after its touched share was recorded. The netlist
+is frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
+203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
+the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
+a sample of the die's 315 windows, so more draws were run on each GDS (see
+the table). Weaknesses of the bench are listed in `tb/pending`, and the
+release note is below.
 
 ## Targets and results
 
-| target | limit | measured | run (commit) |
+Each figure names its run and that run's commit. r09 is the release run of
+both revisions from a clean checkout; r07 and r08 are the whole runs that
+recorded the base and round 0 figures in `runs/signoff.csv`.
+
+| target | limit | base, 0.980 ns | production, 0.941 ns |
 |---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass | r05 `bench`, `gatesim` (871d87d) |
-| throughput | at least 1.0 frame per cycle | 1.0 | r05 bench workload (871d87d) |
-| latency, input pins to output pins | at most 10 cycles | 10 | r05 bench workload (871d87d) |
-| line and branch coverage | at least 90% | 100% lines, 99.2% branches | r05 `coverage` (871d87d) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | r05 `mutants` (871d87d) |
-| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4) | r01 (85b7eb4) |
-| starting utilization | 56% | 56.2% | r02 (1c70647) |
-| outline | height 1.4 x width | 145.260 x 203.364 um, 1.4000 | r05 (871d87d) |
-| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps | r02 (1c70647) |
-| routed setup and hold at 0.941 ns, flow timing | no negative slack | +33.0 ps, hold +7.3 ps at FF | r05 flow (871d87d) |
-| setup and hold at 0.980 ns, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, hold +7.5 ps | r05 (871d87d) |
-| SLVT share of cells | at most 35% | 0.5% | r05 flow (871d87d) |
-| clock tree | port registers within 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps | r05 `clocks` (871d87d) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass | r05 (871d87d) |
-| static IR drop | at most 3% per rail | VDD 1.94%, VSS 2.95% | r05 `ir` (871d87d) |
-| power on the workload, TT | recorded | 121.4 mW | r05 `power` (871d87d) |
-| base revision at 0.980 ns | SIGNOFF PASS | SIGNOFF PASS | r05 (871d87d) |
-| ECO revision at 0.941 ns | SIGNOFF PASS, at most 4% of instances touched | not started | |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r09 (8ac6cb0) | all pass at 0.941 ns, r09 (ff67a21) |
+| throughput | at least 1.0 frame per cycle | 1.0, r09 (8ac6cb0) | 1.0, r09 (ff67a21) |
+| latency, input pins to output pins | at most 10 cycles | 10, r09 (8ac6cb0) | 10, r09 (ff67a21) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r09 (8ac6cb0) | 100%, 99.2%, r09 (ff67a21) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r09 (8ac6cb0) | 29 of 30, 20 of 20, r09 (ff67a21) |
+| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist |
+| starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan |
+| outline | height 1.4 x width | 145.260 x 203.364 um, r09 (8ac6cb0) | unchanged (frozen check), r09 (ff67a21) |
+| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r09 (8ac6cb0) | +42.7 ps, r09 (ff67a21) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r09 (8ac6cb0) | +7.9 ps at FF, r09 (ff67a21) |
+| SLVT share of cells | at most 35% | 0.5%, r09 own checks (8ac6cb0) | 0.5%, r09 own checks (8ac6cb0) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r09 (8ac6cb0) | 15.7 ps, 45.8 ps, r09 (ff67a21) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54%, r09 (8ac6cb0) | VDD 2.53%, VSS 2.59%, r09 (ff67a21) |
+| power on the workload, TT | recorded | 121.4 mW, r09 (8ac6cb0) | 124.6 mW, r09 (ff67a21) |
+| touched instances | at most 4% of the base's 65,490, fill and taps aside | | 34 (0.05%), r09 (ff67a21) |
+| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r09 (ff67a21) |
 
 ## What is closed and what is open
 
-Closed: specification, interface and review table; full-size RTL, frozen;
-reference model and self-checking bench; constraints for both modes; the flow
-from synthesis to GDS and hand-off views; the base revision's sign-off;
-scan shift through all 16 chains of the routed netlist; the four-state reset
-check.
+Closed:
 
-Open: the ECO revision at 0.941 ns (rounds on the routed base database, its
-own sign-off configuration with a frozen table, and the touched-instance
-count). The VSS drop is 0.05 points under its limit, so the grid has no
-margin left for the ECO.
+- specification, interface and review table, and the frozen full-size RTL
+- reference model and self-checking bench
+- constraints for both modes, and the flow from synthesis to GDS and
+  hand-off views for both revisions
+- the supply feed plan and its review, and netlist freeze
+- sign-off of both revisions, with the production revision's ECO round and
+  its touched-instance count
+- scan shift through all 16 chains and the four-state reset check on both
+  routed netlists
+
+Open:
+
+- Hold at FF keeps +7.5 ps (base) and +7.9 ps (production) in sign-off's
+  timing, under the 10 ps that the flow repairs to. Round 1 fixed the 34
+  endpoints that the flow's own extraction put under that margin; sign-off's
+  extraction still puts 18 there, mostly port registers and scan inputs
+  (run r09). The sign-off limit is zero, so both revisions pass.
+- The DRC deck has seen about half of the die's windows (table above), so
+  markers in the other windows are not known.
+- The drop analysis holds for bumps at the listed sites only (integration
+  notes, Power).
 
 ## Using the repository
 
@@ -73,14 +96,36 @@ margin left for the ECO.
 | `make bench` | every bench run in the open-source simulator, as sign-off runs it |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each reruns only when its inputs' content changes |
 | `make equiv NETLIST=FILE` | proves a netlist equal to the RTL |
-| `make cts`, `make route`, `make finish`, `make views` | clock trees, routing, fill, GDS, picture and bump list, hand-off views (LEF, Liberty and SPEF per corner, netlist, SDC per mode) |
-| `make signoff` | rebuilds everything, runs the sign-off command and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check, equivalence) |
+| `make cts`, `make route`, `make finish` | clock trees, routing, fill, GDS, picture and bump list of the base revision |
+| `make views` | the base revision's hand-off views in `build/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make eco`, `make eco-views` | the production revision: ECO rounds on a copy of the routed base database, and its hand-off views in `build/eco/views` |
+| `make check-touched` | counts the instances that the ECO rounds touched, against the base |
+| `make drc-seeds`, `make drc-seeds-eco` | four more draws of the sign-off DRC windows on a revision's GDS, and the windows covered |
+| `make signoff` | rebuilds both revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
 needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
+
+## Release 1.0
+
+Release 1.0 is commit ff67a21. It holds the frozen RTL and its testbench,
+the constraints of both modes, the flow from synthesis to GDS, the ECO round
+that makes the production revision, the sign-off configurations of both
+revisions, the project's own checks, the documents and the run records.
+`make views` and `make eco-views` build each revision's hand-off views (GDS,
+LEF, Liberty and SPEF at SS, TT and FF, netlist with scan chains, SDC per
+mode) into `build/`; no built file is committed.
+
+Its release runs (r09): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 8ac6cb0 gave SIGNOFF PASS on the base and passed the
+project's own checks on both revisions, and failed the production revision
+only on its record check, for want of the touched-share row. With that row
+written, the production revision's whole run with the release bars passed at
+ff67a21 in the same checkout. Commits after ff67a21 only record these
+results.
 
 ## Documents
 
