@@ -25,15 +25,15 @@ edge and sorter outputs on the east edge.
 **Status: both revisions are signed off (release 1.0).** The base revision
 passed the whole sign-off with the release bars (SIGNOFF PASS) in run r09,
 from a clean checkout of commit 8ac6cb0, and the project's own checks passed
-on it. The production revision, made from the routed base database by one
-ECO round that added 34 hold buffers (0.05% of the instances), passed the
-same way at commit ff67a21, after its touched share was recorded. The netlist
-is frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
-203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
-the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
-a sample of the die's 315 windows, so more draws were run on each GDS (see
-the table). Weaknesses of the bench are listed in `tb/pending`, and the
-release note is below.
+on it. The production revision, made from the routed base database by one ECO
+round that added 34 hold buffers (0.05% of the instances), passed the same way
+at commit ff67a21, after its touched share was recorded. The netlist is frozen
+(run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x 203.364
+um), floorplan, pins, macros and power grid since commit 84f6ebc, and the
+supply feed handed to the chip since commit 201e3f3. The DRC deck runs on a
+sample of the die's 315 windows, so more draws were run on each GDS (see the
+table). Open items and weaknesses of the bench are listed in `tb/pending`, and
+the release note is below.
 
 ## Targets and results
 
