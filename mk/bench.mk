@@ -81,15 +81,20 @@ sim4: $(BENCH_DIR)/sim4.f $(BENCH_RUNS)
 XCHECK_RUN ?= +test=r1_stale +seed=2
 XCHECK_RTL_DIR ?= rtl
 
+# $(call xcheck_run,FOLDER,LABEL): the run on the sources listed in FOLDER/files.f
+define xcheck_run
+	@failed=0; log=$(1)/xcheck.log; \
+	$(call SIM4_COMMAND,$(1)/files.f,$(XCHECK_RUN) +period_ns=$(BENCH_PERIOD_NS),1) < /dev/null > $$log 2>&1; status=$$?; \
+	$(bench_verdict); \
+	grep -m 5 'ERROR\|unknown\|Assert' $$log; \
+	echo "$(2): $$result"; \
+	test $$failed -eq 0
+endef
+
 xcheck:
 	@mkdir -p $(BENCH_DIR)/xcheck
 	@printf '%s\n' $(BENCH_MODELS) $(patsubst rtl/%,$(XCHECK_RTL_DIR)/%,$(BENCH_RTL)) $(BENCH_TB) > $(BENCH_DIR)/xcheck/files.f
-	@failed=0; log=$(BENCH_DIR)/xcheck/xcheck.log; \
-	$(call SIM4_COMMAND,$(BENCH_DIR)/xcheck/files.f,$(XCHECK_RUN) +period_ns=$(BENCH_PERIOD_NS),1) < /dev/null > $$log 2>&1; status=$$?; \
-	$(bench_verdict); \
-	grep -m 5 'ERROR\|unknown\|Assert' $$log; \
-	echo "xcheck ($(XCHECK_RTL_DIR)): $$result"; \
-	test $$failed -eq 0
+	$(call xcheck_run,$(BENCH_DIR)/xcheck,xcheck ($(XCHECK_RTL_DIR)))
 
 # The same short run on a routed netlist, with the cells' functions from Liberty as the scan
 # shift check writes them (make scan-shift first), and the SRAM and clock gate models. Taps
@@ -103,12 +108,7 @@ xcheck-netlist:
 	@grep -Ev '^ *(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ \(\);$$' $(XCHECK_NETLIST) > $(BENCH_DIR)/xcheck_netlist/netlist.v
 	@printf '%s\n' $(BENCH_MODELS) $(BUILD)/scan/cells.v $(BENCH_DIR)/xcheck_netlist/netlist.v $(BENCH_TB) \
 	  > $(BENCH_DIR)/xcheck_netlist/files.f
-	@failed=0; log=$(BENCH_DIR)/xcheck_netlist/xcheck.log; \
-	$(call SIM4_COMMAND,$(BENCH_DIR)/xcheck_netlist/files.f,$(XCHECK_RUN) +period_ns=$(BENCH_PERIOD_NS),1) < /dev/null > $$log 2>&1; status=$$?; \
-	$(bench_verdict); \
-	grep -m 5 'ERROR\|unknown\|Assert' $$log; \
-	echo "xcheck-netlist ($(XCHECK_NETLIST)): $$result"; \
-	test $$failed -eq 0
+	$(call xcheck_run,$(BENCH_DIR)/xcheck_netlist,xcheck-netlist ($(XCHECK_NETLIST)))
 
 # The broken case: the output valid register loads its own output, so it never leaves the
 # unknown state that the simulation starts in. The check must fail on it.

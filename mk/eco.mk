@@ -9,13 +9,17 @@ ECO_FINAL := $(ECO_DIR)/final
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_FILES := final.odb final.def final.v final.gds final.spef scan_chains.txt
 
+# $(call copy_round,FROM,TO): a round's database, netlist, GDS, parasitics, chains and clock report
+define copy_round
+	@rm -rf $(2)
+	@mkdir -p $(2)/reports
+	cp $(addprefix $(1)/,$(ECO_FILES)) $(2)/
+	cp $(1)/reports/finish_clocks.txt $(2)/reports/
+endef
+
 # Round 0 is the base database as routed, copied so that no later step can write to it.
 $(ECO_DIR)/round0/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	cp $(addprefix $(LAYOUT_DIR)/,$(ECO_FILES)) $(@D)/
-	@mkdir -p $(@D)/reports
-	cp $(LAYOUT_DIR)/reports/finish_clocks.txt $(@D)/reports/
+	$(call copy_round,$(LAYOUT_DIR),$(@D))
 
 # Round 1: hold at FF back to the flow's margin on extracted wires (run r09)
 ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) PERIOD=$(ECO_PERIOD_PS) \
@@ -37,11 +41,7 @@ $(ECO_DIR)/round1/final.odb: $(BUILD)/stamp/eco_round1.sum
 ECO_LAST_ROUND := round1
 
 $(ECO_FINAL)/final.odb: $(ECO_DIR)/$(ECO_LAST_ROUND)/final.odb
-	@rm -rf $(@D)
-	@mkdir -p $(@D)
-	cp $(addprefix $(ECO_DIR)/$(ECO_LAST_ROUND)/,$(ECO_FILES)) $(@D)/
-	@mkdir -p $(@D)/reports
-	cp $(ECO_DIR)/$(ECO_LAST_ROUND)/reports/finish_clocks.txt $(@D)/reports/
+	$(call copy_round,$(ECO_DIR)/$(ECO_LAST_ROUND),$(@D))
 	@echo "eco: the production database is $(ECO_LAST_ROUND)'s"
 
 $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.odb
