@@ -8,6 +8,7 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
+source [file dirname [info script]]/eco_common.tcl
 set_thread_count $route_thread_count
 set round_in $env(ECO_IN)
 set reports $layout_dir/reports
@@ -45,66 +46,27 @@ puts "eco: [expr {[llength $endpoints] / 2}] endpoints under $hold_margin ps of 
 
 # Every placed cell stays put while the new buffers are legalized.
 remove_fillers
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
+set held [lock_placed_cells]
 
 # One delay buffer at each endpoint's pin. BUFx2 adds about 9 ps at FF, against a shortfall of
 # at most 2.5 ps, and the endpoints are short paths with setup to spare.
 set eco_hold_buffer BUFx2_ASAP7_75t_L
 route_globally $reports/eco_congestion_before.rpt
 global_route -start_incremental
-set touched_nets {}
 foreach {pin slack} $endpoints {
   set iterm [sta::sta_to_db_pin [get_pins $pin]]
-  lappend touched_nets [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
   insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $pin] \
     -location [list [microns $x] [microns $y]] -buffer_name eco_hold -net_name eco_hold
 }
 detailed_placement
 check_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+release_cells $held
 
-# Routing of the nets whose pins changed: the drivers' nets lost a pin, the buffers' nets are new.
-foreach net [lsort -unique $touched_nets] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+# Routing of the nets whose pins changed. The incremental global route has already dropped
+# the wires of the nets that insert_buffer split, so the detailed router sees them as unrouted.
 global_route -end_incremental
 detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
 set violations [detailed_route_num_drvs]
 
-# Fill, checks and the round's database
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-set antenna_violations [check_antennas -report_file $reports/eco_antennas.rpt]
-drt::check_drc -output_file $reports/eco_drc.rpt
-set drc_violations [drc_count $reports/eco_drc.rpt]
-write_db $layout_dir/final.odb
-write_def $layout_dir/final.def
-write_verilog $layout_dir/final.v
-
-# After
-time_on_extracted_wires $layout_dir/final.spef
-report_checks -path_delay max -group_path_count 20 -sort_by_slack -fields {slew capacitance fanout} -digits 1 \
-  -corner ss > $reports/finish_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 -corner ss > $reports/finish_hold_ss.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 -corner ff > $reports/finish_hold_ff.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/finish_electrical.rpt
-write_clock_report $reports/finish_clocks.txt [concat $timing_corners tt]
-puts "eco after: [timing_figures]"
-set extra [list endpoints [expr {[llength $endpoints] / 2}] router_violations $violations \
-  drc_violations $drc_violations antenna_violations $antenna_violations]
-foreach {name value} $before {
-  lappend extra before_$name $value
-}
-write_stage_summary eco $extra
+finish_eco_stage eco $before [list endpoints [expr {[llength $endpoints] / 2}] router_violations $violations]

@@ -26,7 +26,7 @@ ECO_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC)
 	SIGNOFF_MODE=impl BACKEND_HOOK=$(PNR_BACKEND_HOOK)
 
 STAMP_VARS_eco_round1 := PLATFORM_DIR ECO_PERIOD_PS
-$(eval $(call content_stamp,eco_round1,$(ECO_DIR)/round0/final.odb $(BACKEND_SHARED) flow/eco_round.tcl))
+$(eval $(call content_stamp,eco_round1,$(ECO_DIR)/round0/final.odb $(BACKEND_SHARED) flow/eco_common.tcl flow/eco_round.tcl))
 $(BUILD)/stamp/eco_round1.sum: $(ECO_DIR)/round0/final.odb
 
 $(ECO_DIR)/round1/final.odb: $(BUILD)/stamp/eco_round1.sum
