@@ -1,5 +1,5 @@
 # Proves a netlist equal to the RTL: reference by gatesyn, proof by eqcheck
-#   tclsh tools/equiv.tcl top T lanes N threads N netlist FILE out DIR stages DIR rtl {FILES}
+#   tclsh tools/equiv.tcl top T lanes N threads N netlist FILE out DIR stages DIR rtl {FILES} [tie_pins {PINS}]
 
 set settings [dict create {*}$argv]
 foreach key {top lanes threads netlist out stages rtl} {
@@ -61,6 +61,27 @@ if {$scan} {
         }
     }
 }
+# Register inputs left out of the comparison: tied low in the netlist copy, where the reference
+# holds a register that is always 0 (tie_pins {INSTANCE/PIN ...}).
+set tied_pins [expr {[dict exists $settings tie_pins] ? [dict get $settings tie_pins] : {}}]
+foreach item $tied_pins {
+  set pin [file tail $item]
+  set instance [string range $item 0 end-[expr {[string length $pin] + 1}]]
+  set start [string first "\\$instance " $text]
+  if {$start < 0} {
+    error "equiv.tcl: no instance $instance in $netlist"
+  }
+  set end [string first ";" $text $start]
+  set statement [string range $text $start $end]
+  if {![regsub "\\.$pin\\((\[^()\]*)\\)" $statement ".$pin\(1'b0\)" statement]} {
+    error "equiv.tcl: $instance has no pin $pin"
+  }
+  set text [string replace $text $start $end $statement]
+}
+if {[llength $tied_pins] > 0} {
+  puts "netlist $netlist: [llength $tied_pins] register inputs tied low and left out of the comparison"
+}
+
 # Tap, fill and decap cells carry no logic and have no Liberty view.
 set physical [regsub -all -line {^\s*(TAPCELL|FILLER|DECAP)\w*\s+\S+\s*\(\s*\)\s*;\s*$} $text {} text]
 set file [open $work/in/net.v w]

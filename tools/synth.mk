@@ -18,4 +18,4 @@ SYNTH_COMMAND = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
 EQUIV_DIR ?= $(BUILD)/equiv
 
 EQUIV_COMMAND = tclsh tools/equiv.tcl top $(TOP) lanes $(LANES) threads $(THREADS) \
-	    netlist $(NETLIST) out $(EQUIV_DIR) stages $(SYNTH_DIR)/stages rtl "$(SYNTH_RTL)"
+	    netlist $(NETLIST) out $(EQUIV_DIR) stages $(SYNTH_DIR)/stages rtl "$(SYNTH_RTL)" $(EQUIV_EXTRA)
