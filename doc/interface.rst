@@ -21,7 +21,7 @@ with a minimum external delay of zero.
 ================================================== === ======== ============== ========= ========================================================================
 port                                               dir width    clock          budget    meaning
 ================================================== === ======== ============== ========= ========================================================================
-``clk``                                            in  1                                 core clock, 0.980 ns (base) or 0.941 ns (ECO revision)
+``clk``                                            in  1                                 core clock, 0.980 ns (base) or 0.941 ns (production and contested-flag revisions)
 ``s_axi_aclk``                                     in  1                                 AXI clock, half of ``clk``, rising edges aligned
 ``rst_n``                                          in  1        ``clk``        50%       core reset, active low, asserted asynchronously
 ``s_axi_aresetn``                                  in  1        ``s_axi_aclk`` 50%       AXI reset, active low, asserted asynchronously
@@ -87,7 +87,10 @@ Output word
    second_used [24]    1 when the lane took its second-best segment
    beyond_lane [25]    1 for a candidate *j* >= ``LANES``
    matched     [26]    1 when a segment was assigned
-   reserved    [30:27] always 0
+   contested   [27]    1 when the assigned segment was also claimed by
+                       another lane in the same round (contested-flag
+                       revision on, 0 in base and production)
+   reserved    [30:28] always 0
    valid       [31]    the input candidate's valid bit
    =========== ======= ===============================================
 
@@ -98,7 +101,29 @@ Word *j* of a processed frame takes one of four forms:
   ``pt_class`` and ``charge``, all other fields 0.
 - Candidate *j* valid, *j* >= ``LANES``: as above, with ``beyond_lane`` = 1.
 - Matched: ``valid`` and ``matched`` = 1, ``roi``, ``pt_class``, ``charge``,
-  ``pt_code``, ``quality``, ``segment`` and ``second_used``.
+  ``pt_code``, ``quality``, ``segment``, ``second_used`` and ``contested``.
+
+``contested`` is set only in a matched word, by the shared-segment rule of the
+specification. With its terms:
+
+.. code-block:: text
+
+   contested(i) = win1(i) and some j != i has claim(j) and best(j).idx == best(i).idx
+               or win2(i) and some j != i has fb(j) and second(j).idx == second(i).idx
+
+A lane that won its best segment without a rival, or won its fallback without
+another fallback on that segment, reads 0. So does every word that is not
+matched: a lane with no coincidence, a candidate *j* >= ``LANES``, an invalid
+candidate, and a frame dropped in load mode, which has no output cycle. A
+second-round winner is not flagged for the first-round claim that it lost. In
+the example of the specification's shared-segment rule, lane 1 (won segment 3
+against lane 0) and lane 2 (won segment 8 on the tie against lane 3) read 1,
+and lanes 0 and 3, which took uncontested fallbacks, read 0.
+
+The base and production revisions leave bit 27 at 0 in every word. The
+contested-flag revision sets it from its first frame on, and changes nothing
+else: latency, throughput, every other bit, the counters and the register map
+are those of the production revision.
 
 AXI4-Lite slave
 ===============
