@@ -18,6 +18,7 @@ all: place
 
 include mk/common.mk
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(filter-out mk/common.mk mk/eco.mk,$(wildcard mk/*.mk)))
-# The production revision builds on the base revision's rules.
+include $(sort $(filter-out mk/common.mk mk/eco.mk mk/contested.mk,$(wildcard mk/*.mk)))
+# The production revision builds on the base revision's rules, the contested-flag revision on both.
 include mk/eco.mk
+include mk/contested.mk

@@ -5,7 +5,10 @@ Design review
 The plan was reviewed twice before design work, by working concrete cases
 through it. Findings R1 to R9 come from the first review and S1 to S5 from the
 second. T1 to T5 come from the review of the supply feed plan, which changed
-before netlist freeze (run r06). Each row gives the failing case, the fix now in the specification, and
+before netlist freeze (run r06). U1 to U3 come from the review of the
+contested-flag change, which saw only the change and the specification and
+tried to break it through the second round, resets, load mode and scan
+(run r10). Each row gives the failing case, the fix now in the specification, and
 the bench run or flow step that covers it. Bench runs are runs of
 ``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
 
@@ -169,3 +172,34 @@ the bench run or flow step that covers it. Bench runs are runs of
      - Both rules are checked on the pads as written, with at least 2 um
        between pads.
      - ``checks/bumps.py`` stops on a breach, as with ``--pitch 35``
+   * - U1
+     - Each new register joins the nearest of the shortest ``clk`` chains,
+       and for four of them that chain's strip lies across the die. The
+       link from ``u_input.segment_wrd[448]`` at x = 11 um to
+       ``u_arbiter.contested[3]`` at x = 128 um ran 117 um unbuffered, and
+       its SI pin read 320.7 ps of slew against the 320 ps limit. The long
+       wires also loaded the functional QN nets of the far flops.
+     - serious
+     - A buffer beside the driver carries every new scan link longer than
+       20 um (12 buffers). The ECO stage now fails on any slew, capacitance
+       or fanout violation in its extracted timing.
+     - the ECO stage's electrical count, sign-off's electrical check (run
+       r10)
+   * - U2
+     - The new gates had the names of their output nets (``wire
+       eco_contested_not_1`` beside the instance ``eco_contested_not_1``),
+       which Verilog forbids. Verilator stopped with 51 errors on the routed
+       netlist, while the four-state simulator only warned and the
+       equivalence checker accepted it.
+     - serious
+     - New nets take their own prefix, ``eco_contested_net_``.
+     - sign-off's gate simulation of the final netlist, and the four-state
+       reset check, whose run now ends on BENCH PASS (run r10)
+   * - U3
+     - The first stitch put each new register into its nearest chain, which
+       left the ``clk`` chains 674 to 682 flops long, so shift takes seven
+       cycles more than the balanced chains need.
+     - moderate
+     - Each new register joins one of the shortest ``clk`` chains, which
+       keeps all of them within one flop (675 or 676).
+     - the scan targets of ``checks/floorplan_check.py`` on the revision

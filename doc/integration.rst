@@ -7,19 +7,36 @@ macros per lane inside. These notes give what the chip needs to place, clock,
 power and test it. The ports and the register map are in the interface
 specification, and the design is described in the specification.
 
-The block comes in two revisions with one layout. The base revision runs at
-1.02 GHz (0.980 ns) and goes on the first engineering run. The production
+The block comes in three revisions with one floorplan. The base revision runs
+at 1.02 GHz (0.980 ns) and goes on the first engineering run. The production
 revision runs at 1.0625 GHz (0.941 ns) and is made from the routed base
-database by timing ECO rounds, so its floorplan, pins, macros and power grid
-are the base's. The sign-off status of each is kept in the README, and the
-touched instances of each round in runs/.
+database by timing ECO rounds. The contested-flag revision also runs at
+0.941 ns and is made from the routed production database by a functional ECO
+that sets bit 27 of each combined candidate. The floorplan, pins, macros and
+power grid of all three are the base's. The sign-off status of each is kept
+in the README, and the touched instances of each ECO in runs/.
+
+The sorter sees bit 27 (``contested``) of each combined candidate as follows:
+
+======================= ================================================================
+revision                bit 27 of ``out_data[32j+31:32j]``
+======================= ================================================================
+base, production        always 0 (reserved)
+contested-flag          1 in a matched word whose segment another lane also claimed in
+                        the same round of arbitration, as the interface specification
+                        defines it, and 0 otherwise
+======================= ================================================================
+
+Bits 30 to 28 stay reserved and 0 in every revision. Latency, throughput, the
+other bits, the counters and the register map are the same in all three.
 
 Views
 =====
 
-``make views`` builds the base revision's views in ``build/views`` and
-``make eco-views`` the production revision's in ``build/eco/views``. Each
-folder holds the same set, and every view belongs to the revision of its
+``make views`` builds the base revision's views in ``build/views``, ``make
+eco-views`` the production revision's in ``build/eco/views`` and ``make
+contested-views`` the contested-flag revision's in ``build/contested/views``.
+Each folder holds the same set, and every view belongs to the revision of its
 folder only:
 
 ========================== =================================================================================================================================
@@ -38,7 +55,12 @@ an estimate. The production revision's database is the base's with the 34
 delay buffers of ECO round 1 (run r09) and the wires of the nets that they
 split. Its pins, outline and supply mesh are the base's, and its LEF differs
 only in the routing obstructions near those nets. Its Liberty models and SDC
-are written at 0.941 ns.
+are written at 0.941 ns. The contested-flag revision's database is the
+production database with 38 gates and 10 flip-flops added and 5 tie cells
+removed (run r10). Its LEF differs from production's only in routing
+obstructions, and its Liberty models and SDC are written at 0.941 ns. Its
+netlist and scan chain list must be used with it, since the new flip-flops
+sit in the chains.
 
 Pins
 ====
@@ -61,16 +83,17 @@ between the clocks. The block balances its ``s_axi_aclk`` tree to its ``clk``
 tree. Port budgets are shares of the period, counted from the mean clock
 arrival at the port registers, so they scale with the revision:
 
-============================== ===================== =============== =====================
-ports                          share                 base (0.980 ns) production (0.941 ns)
-============================== ===================== =============== =====================
+============================== ===================== =============== ===========================
+ports                          share                 base (0.980 ns) production, contested-flag
+                                                                     (0.941 ns)
+============================== ===================== =============== ===========================
 ``seg_*`` inputs               40%                   392 ps          376 ps
 ``cand_*`` inputs              50%                   490 ps          471 ps
 ``out_*`` outputs              45%                   441 ps          424 ps
 ``s_axi_*`` inputs and outputs 50% of ``s_axi_aclk`` 980 ps          941 ps
 other ports in ``func``        50%                   490 ps          471 ps
 all ports in ``shift``         40% of 10 ns          4 ns            4 ns
-============================== ===================== =============== =====================
+============================== ===================== =============== ===========================
 
 Each port is driven by ``BUFx4_ASAP7_75t_L`` and loads 4 fF in the analysis,
 and the minimum external delay is zero.
@@ -91,7 +114,10 @@ Scan
 
 The block has full scan with 16 chains between ``scan_in`` and ``scan_out``,
 15 on ``clk`` and one on ``s_axi_aclk`` (chain 6, from ``scan_in[6]`` to
-``scan_out[6]``). In scan shift both clocks run at
+``scan_out[6]``). The ``clk`` chains hold 674 or 675 flops in base and
+production, and 675 or 676 in the contested-flag revision, whose ten new
+flops joined the shortest chains. Each revision's chain order is in the scan
+chain list beside its netlist. In scan shift both clocks run at
 10 ns, and ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` bypasses
 the reset synchronizers, so the resets act directly from the pins. The chains
 use SDFH flops and therefore invert at every flop. In functional mode

@@ -602,6 +602,71 @@ are laid anew around every change and carry no function. The base holds
 348,822 fill cells and 4,487 taps, so counting them would make the share look
 about six times smaller than the work done.
 
+Contested-flag revision
+-----------------------
+
+The third revision sets bit 27 of each combined candidate (``contested``),
+which was reserved, so the sorter can tell a segment that two candidates
+wanted. The rule is in the interface specification. It is a functional ECO on
+the routed production database, so base and production stay as released and
+``make`` still rebuilds both byte for byte. The RTL and bench change only in a
+copy: ``eco/contested/rtl.patch`` and ``eco/contested/tb.patch`` are applied
+by ``make contested-source`` to a copy of ``rtl/`` and ``tb/`` in the build
+folder.
+
+In the RTL the arbiter computes the flag beside ``lane_result`` and registers
+it in AR. A register in PRD carries it beside ``lane_output``, and the output
+stage puts it into the matched word. The flag is 0 wherever ``matched`` is 0,
+so the output bit is ``matched`` of the word and the PRD register.
+
+No tool derives a functional patch from an RTL change, so we derive it from
+the netlist. ``flow/contested_patch.py`` simulates the production netlist with
+random contents in the SB registers, biased so that lanes often share a
+segment and a score, and computes the terms of the shared-segment rule from
+the same contents. Every term that the flag needs already exists as a net of
+the arbiter: ``claim`` of each lane, the inverse of ``lose1``, ``fb``,
+``win2`` (the input of the ``second_used`` register), and the index
+comparisons of every pair of lanes, three of them only inverted. The script
+first checks that the arbiter's own ``matched`` and ``second_used`` inputs
+agree with the rule, which proves the register map, and then picks those nets.
+Per lane the patch adds an AO222 and an AO21 for the rivals' claims, the same
+pair for the rivals' fallbacks, and one AO32:
+
+.. code-block:: text
+
+   contested_next(i) = claim(i) and not lose1(i) and OR over j != i of (claim(j) and same_best(i, j))
+                    or win2(i) and OR over j != i of (fb(j) and same_second(i, j))
+
+The AR and PRD registers are scan flip-flops with only an inverted output, so
+the PRD register takes the AR register's output through an inverter, and the
+output register's input is a NOR of the inverse of its word's ``matched``
+input (an existing net) and the PRD register's output. Three inverters serve
+the index comparisons found only inverted. That is 38 gates and 10 registers,
+and the five output registers of bit 27 lose their tie cells. Nothing smaller
+serves: the flag depends on the SB registers, which the next frame overwrites
+one cycle later, so it needs its own register in AR and in PRD, and each lane
+needs its four rivals' terms in each round. The derivation is rerun by
+``make`` on every build, and its report (``build/contested/patch.txt``) lists
+the net chosen for every term.
+
+``flow/eco_contested.tcl`` applies the patch to a copy of the production
+database. The gates go to the mean place of the cells on their nets and the
+registers beside their pipeline neighbours, and only the new cells are
+legalized. Each register takes the clock net of the nearest register on an
+ungated ``clk`` leaf, and joins a scan chain right behind its nearest chain
+register, among the shortest ``clk`` chains, so that chains keep within one
+register of each other. The chain list is rewritten, and only the changed
+nets are routed.
+
+The routed netlist is proved equivalent to the patched RTL. It is also proved
+against the frozen RTL with the five flag registers' inputs tied low in a copy
+of the netlist, as the frozen RTL ties them, so that every other output and
+register is compared. The revision's sign-off configuration
+(``signoff/kerria_icu_contested.toml``) has a frozen table that starts from the
+production database and keeps ports, pin shapes, pin order, outline and the M8
+and M9 layers, but not the logic, which changes by design. Touched instances
+are counted against the production database over the same 65,490 instances.
+
 RTL freeze
 ----------
 

@@ -1,5 +1,6 @@
 # Continuous integration: function checks of the sign-off command beside the flow through placement.
-# The production revision's configuration is held to the lock and its design file at every landing.
+# The production revision's configuration is held to the lock and its design file at every landing,
+# and the contested-flag revision's also runs its patched bench.
 
 .PHONY: ci ci-function ci-layout
 
@@ -13,6 +14,9 @@ ci:
 ci-function:
 	signoff run signoff/$(TOP).toml --only $(CI_FUNCTION_CHECKS) -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function
 	signoff run signoff/$(TOP)_eco.toml --only lock,design -j $(CI_SIGNOFF_JOBS) --out $(BUILD)/signoff/ci_function_eco
+	$(MAKE) --no-print-directory contested-source
+	signoff run signoff/$(TOP)_contested.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_function_contested
 
 # The placed, scan-stitched netlist is proved equal to the RTL, and the placed DEF held to the
 # constraints' limits (early sign-off) and to the floorplan and scan targets.
