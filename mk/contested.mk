@@ -93,7 +93,7 @@ equiv-confined: $(CONTESTED_LAYOUT)/final.odb
 # Own checks on the contested-flag revision: touched share, floorplan and scan targets, clock
 # tree, SLVT share, a shift through every chain with the new registers, the four-state reset
 # check with the patched bench on the patched RTL and on the netlist, and both equivalence proofs
-contested-own:
+contested-own: contested
 	@status=0; \
 	for target in check-touched-contested \
 	    "check-floorplan FLOORPLAN_DEF=$(CONTESTED_LAYOUT)/final.def FLOORPLAN_CHAINS=$(CONTESTED_LAYOUT)/scan_chains.txt" \

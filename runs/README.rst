@@ -24,13 +24,15 @@ named in the first column.
    r09_eco_round1_release d2cd42d ECO round 1  +33.0  0      +10.1   n/a       0   65,514 9,749
    r09_eco_round1_release 8ac6cb0 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
    r09_eco_round1_release ff67a21 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
+   r10_contested_flag     384f07b ECO (C)      +32.9  0      +10.1   n/a       0   65,569 9,758
+   r10_contested_flag     384f07b sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The
 sign-off rows are whole sign-off runs with extracted parasitics and hold at
-FF, at the base revision's 0.980 ns or, where marked (P), at the production
-revision's 0.941 ns. The ECO round 1 row is the flow's own timing of the round
-on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
+FF, at the base revision's 0.980 ns or, where marked (P) and (C), at the
+production and contested-flag revisions' 0.941 ns. The ECO round 1 and ECO
+(C) rows are the flow's own timing of the stage on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
 blocks; other DRC figures are the router's. r06 measured power and static
 drop alone. The cells column counts standard cells without taps and fill, and the area
 column their area, without the ten SRAMs (6,879.7 um2). The overflow column

@@ -16,6 +16,24 @@ kerria_icu,setup_slack_ns,0.081703
 kerria_icu,synth_cells,54114
 kerria_icu,timed_endpoints,42826
 kerria_icu,wire_length_um,578121
+kerria_icu_contested,bench_frames_per_cycle,1
+kerria_icu_contested,bench_latency_cycles,10
+kerria_icu_contested,bench_workload_end_ns,14538
+kerria_icu_contested,bench_workload_start_ns,11699
+kerria_icu_contested,cell_area_um2,9757.61
+kerria_icu_contested,core_area_um2,28045.7
+kerria_icu_contested,die_area_um2,29540.7
+kerria_icu_contested,excepted_endpoints,4
+kerria_icu_contested,exceptions,6
+kerria_icu_contested,hold_slack_ns,0.008427
+kerria_icu_contested,max_delays_ns,1.882
+kerria_icu_contested,period_ns,0.941
+kerria_icu_contested,power_mw,124.686
+kerria_icu_contested,setup_slack_ns,0.042531
+kerria_icu_contested,synth_cells,54319
+kerria_icu_contested,timed_endpoints,42876
+kerria_icu_contested,touched_pct,0.0992518
+kerria_icu_contested,wire_length_um,579801
 kerria_icu_eco,bench_frames_per_cycle,1
 kerria_icu_eco,bench_latency_cycles,10
 kerria_icu_eco,bench_workload_end_ns,14538
