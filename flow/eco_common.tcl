@@ -1,5 +1,15 @@
 # Procedures shared by the ECO stages on a routed database
 
+# The stage's input database, with the corners, constraints and router settings of the back end
+proc open_eco_database {odb} {
+  set_thread_count $::route_thread_count
+  read_corner_libraries [concat $::timing_corners tt]
+  read_db $odb
+  read_tree_constraints
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  apply_router_settings
+}
+
 # Placed cells locked, so that legalization moves only the new ones
 proc lock_placed_cells {} {
   set held {}

@@ -2,23 +2,19 @@
 #
 # The patch comes from flow/contested_patch.py. Its gates are placed beside the cells that
 # they connect to and its registers beside their neighbours in the pipeline, with every other
-# cell locked. The registers take the nearest ungated leaf of the clk tree, and each joins a
-# scan chain right behind its nearest chain register.
+# cell locked. The registers take the nearest ungated leaf of the clk tree. Each joins the
+# nearest of the shortest clk chains, behind its nearest register there, and a buffer carries
+# any link longer than 20 um.
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/eco_common.tcl
-set_thread_count $route_thread_count
 set round_in $env(ECO_IN)
 set reports $layout_dir/reports
 file mkdir $reports
 
-read_corner_libraries [concat $timing_corners tt]
-read_db $round_in/final.odb
-read_tree_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
-apply_router_settings
+open_eco_database $round_in/final.odb
 set block [ord::get_db_block]
 source $env(ECO_PATCH)
 

@@ -9,16 +9,11 @@ source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/eco_common.tcl
-set_thread_count $route_thread_count
 set round_in $env(ECO_IN)
 set reports $layout_dir/reports
 file mkdir $reports
 
-read_corner_libraries [concat $timing_corners tt]
-read_db $round_in/final.odb
-read_tree_constraints
-set_routing_layers -signal $signal_layers -clock $clock_layers
-apply_router_settings
+open_eco_database $round_in/final.odb
 set block [ord::get_db_block]
 
 # Before
