@@ -105,6 +105,16 @@ or 676), clock tree, SLVT share (0.5%), scan shift through all 16 chains, the
 four-state reset check with the patched bench on the patched RTL and on the
 routed netlist, and both proofs.
 
+Shared configuration
+====================
+
+Before the third configuration was written, the entries that production
+repeated from base (the SRAM model, the scan entry, the unread inputs and the
+reset crossings) moved into ``signoff/kerria_icu.shared.toml``, which all
+three configurations include. ``--only lock,design`` gave the same verdicts
+before and after the move: lock passes, and design passes 14 of 14 items, on
+base and on production. The new configuration passes both as well.
+
 Sign-off
 ========
 
@@ -150,3 +160,22 @@ flag stuck at 0. Of the 30 mutants drawn over the whole RTL, 29 were caught,
 and the survivor is the production revision's ``read_older`` (tb/pending).
 Of the 20 in control logic, all were caught. Coverage stayed at 100% of lines
 and 99.2% of branches.
+
+DRC draws
+=========
+
+Four more draws of the DRC windows ran on the revision's GDS by ``make
+drc-seeds-contested`` (seeds 31 to 34, 3 cores each), and
+``checks/drc_windows.py`` counted the windows that they and the whole run
+covered. Seed 33's first run found no GDS, because the layout folder was being
+rebuilt at that moment (the rebuild gave the same DEF), so seed 33 was run
+again alone and the count repeated. No draw found a marker beyond the rules
+that stock blocks break.
+
+=============== ============================ ================= ================
+revision        draws                        windows covered   markers
+=============== ============================ ================= ================
+contested-flag  r10, seeds 31, 32, 33, 34    160 of 315 (51%)  0 beyond stock
+=============== ============================ ================= ================
+
+The seeds added 44, 21, 18 and 14 new windows to the whole run's 63.

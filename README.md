@@ -64,7 +64,7 @@ SS runs from register to register in the contested-flag revision (r10).
 | hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r09 (8ac6cb0) | +7.9 ps at FF, r09 (ff67a21) | +8.4 ps at FF, r10 (384f07b) |
 | SLVT share of cells | at most 35% | 0.5%, r09 own checks (8ac6cb0) | 0.5%, r09 own checks (8ac6cb0) | 0.5%, r10 own checks (384f07b) |
 | clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r09 (8ac6cb0) | 15.7 ps, 45.8 ps, r09 (ff67a21) | 15.7 ps, 45.8 ps, r10 (384f07b) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass, r10 (384f07b), on 63 of 315 windows in its draw |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) |
 | static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r09 (8ac6cb0) | VDD 2.53%, VSS 2.59% (est.), r09 (ff67a21) | VDD 2.53%, VSS 2.59% (est.), r10 (384f07b) |
 | power on the workload, TT | recorded | 121.4 mW (est.), r09 (8ac6cb0) | 124.6 mW (est.), r09 (ff67a21) | 124.7 mW (est.), r10 (384f07b) |
 | touched instances | at most 4% of the base's 65,490, fill and taps aside | | 34 (0.05%) against the base, r09 (ff67a21) | 65 (0.10%) against production, r10 (384f07b) |
