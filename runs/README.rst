@@ -26,6 +26,9 @@ named in the first column.
    r09_eco_round1_release ff67a21 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
    r10_contested_flag     384f07b ECO (C)      +32.9  0      +10.1   n/a       0   65,569 9,758
    r10_contested_flag     384f07b sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
+   r11_release_1_1        f330af8 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
+   r11_release_1_1        f330af8 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
+   r11_release_1_1        f330af8 sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The

@@ -24,51 +24,51 @@ buffers to it, and the contested-flag revision 60 cells more): window SRAMs
 along the north edge, pT SRAMs along the south edge, the match array between
 them, segment pins on the west edge and sorter outputs on the east edge.
 
-**Status: base and production are signed off (release 1.0), and so is the
-contested-flag revision (run r10); release 1.1 holds all three.** The base
-and production revisions passed the whole sign-off with the release bars
-(SIGNOFF PASS) in run r09, and the project's own checks passed on them. The
-contested-flag revision, made by one functional ECO that added 38 gates, 10
-flip-flops and 12 scan buffers and removed 5 tie cells (0.10% of the
-instances), passed the whole sign-off in run r10 at commit 384f07b, and the
-project's own checks passed on it, with its routed netlist proved equivalent
-to the patched RTL and, with the flag left out, to the frozen RTL. The
-netlist of base and production is frozen (run r07): the RTL since commit
-85b7eb4, the outline (die 145.260 x 203.364 um), floorplan, pins, macros and
-power grid since commit 84f6ebc, and the supply feed handed to the chip since
-commit 201e3f3. The DRC deck runs on a sample of the die's 315 windows, so
-more draws were run on each GDS (see the table). Open items and weaknesses of
-the bench are listed in `tb/pending`, and the release notes are below.
+**Status: all three revisions are signed off (release 1.1).** The base,
+production and contested-flag revisions passed the whole sign-off with the
+release bars (SIGNOFF PASS) in run r11, from a clean checkout of commit
+f330af8, and the project's own checks passed on each. The production
+revision was made from the routed base database by one ECO round that added
+34 hold buffers (0.05% of the instances). The contested-flag revision was made
+from the routed production database by one functional ECO that added 38
+gates, 10 flip-flops and 12 scan buffers and removed 5 tie cells (65
+instances, 0.10%), and its routed netlist is proved equivalent to the patched
+RTL and, with the flag left out, to the frozen RTL. The netlist of base and
+production is frozen (run r07): the RTL since commit 85b7eb4, the outline
+(die 145.260 x 203.364 um), floorplan, pins, macros and power grid since
+commit 84f6ebc, and the supply feed handed to the chip since commit 201e3f3.
+The DRC deck runs on a sample of the die's 315 windows, so more draws were run
+on each GDS (see the table). Open items and weaknesses of the bench are listed
+in `tb/pending`, and the release notes are below.
 
 ## Targets and results
 
-Each figure names its run and that run's commit. r09 is the release run of
-base and production from a clean checkout, r10 the whole run of the
-contested-flag revision. Figures marked (est.) rest on the 4 mW per SRAM that
-the specification gives for analysis, and the SRAM timing model is
-typical-only, so SRAM-bound paths are estimates too. The worst setup path at
-SS runs from register to register in the contested-flag revision (r10).
+Each figure names its run and that run's commit. r11 is the release run of
+all three revisions from a clean checkout. Figures marked (est.) rest on the
+4 mW per SRAM that the specification gives for analysis. The SRAM timing model
+is typical-only, so SRAM-bound paths are estimates too, but the worst setup
+path at SS runs from register to register in all three revisions (r11).
 
 | target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns |
 |---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r09 (8ac6cb0) | all pass, r09 (ff67a21) | all pass with the patched bench, r10 (384f07b) |
-| throughput | at least 1.0 frame per cycle | 1.0, r09 (8ac6cb0) | 1.0, r09 (ff67a21) | 1.0, r10 (384f07b) |
-| latency, input pins to output pins | at most 10 cycles | 10, r09 (8ac6cb0) | 10, r09 (ff67a21) | 10, r10 (384f07b) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r09 (8ac6cb0) | 100%, 99.2%, r09 (ff67a21) | 100%, 99.2%, r10 (384f07b) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r09 (8ac6cb0) | 29 of 30, 20 of 20, r09 (ff67a21) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r10 (384f07b) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r11 (f330af8) | all pass, r11 (f330af8) | all pass with the patched bench, r11 (f330af8) |
+| throughput | at least 1.0 frame per cycle | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) |
+| latency, input pins to output pins | at most 10 cycles | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r11 (f330af8) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r11 (f330af8) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist |
 | starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, r09 (8ac6cb0) | unchanged (frozen check), r09 (ff67a21) | unchanged (frozen check), r10 (384f07b) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r11 (f330af8) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r09 (8ac6cb0) | +42.7 ps, r09 (ff67a21) | +42.5 ps, r10 (384f07b) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r09 (8ac6cb0) | +7.9 ps at FF, r09 (ff67a21) | +8.4 ps at FF, r10 (384f07b) |
-| SLVT share of cells | at most 35% | 0.5%, r09 own checks (8ac6cb0) | 0.5%, r09 own checks (8ac6cb0) | 0.5%, r10 own checks (384f07b) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r09 (8ac6cb0) | 15.7 ps, 45.8 ps, r09 (ff67a21) | 15.7 ps, 45.8 ps, r10 (384f07b) |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r11 (f330af8) | +42.7 ps, r11 (f330af8) | +42.5 ps, r11 (f330af8) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r11 (f330af8) | +7.9 ps at FF, r11 (f330af8) | +8.4 ps at FF, r11 (f330af8) |
+| SLVT share of cells | at most 35% | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) |
 | DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r09 (8ac6cb0) | VDD 2.53%, VSS 2.59% (est.), r09 (ff67a21) | VDD 2.53%, VSS 2.59% (est.), r10 (384f07b) |
-| power on the workload, TT | recorded | 121.4 mW (est.), r09 (8ac6cb0) | 124.6 mW (est.), r09 (ff67a21) | 124.7 mW (est.), r10 (384f07b) |
-| touched instances | at most 4% of the base's 65,490, fill and taps aside | | 34 (0.05%) against the base, r09 (ff67a21) | 65 (0.10%) against production, r10 (384f07b) |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars, r09 (8ac6cb0) | SIGNOFF PASS with the release bars, r09 (ff67a21) | SIGNOFF PASS, r10 (384f07b) |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) |
+| power on the workload, TT | recorded | 121.4 mW (est.), r11 (f330af8) | 124.6 mW (est.), r11 (f330af8) | 124.7 mW (est.), r11 (f330af8) |
+| touched instances | at most 4% of the base's 65,490, fill and taps aside | | 34 (0.05%) against the base, r11 (f330af8) | 65 (0.10%) against production, r11 (f330af8) |
+| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) |
 
 ## What is closed and what is open
 
@@ -79,11 +79,11 @@ Closed:
 - constraints for both modes, and the flow from synthesis to GDS and
   hand-off views for all three revisions
 - the supply feed plan and its review, and netlist freeze
-- sign-off of base and production, with the production revision's ECO round
+- sign-off of all three revisions, with the production revision's ECO round
   and its touched-instance count
 - the contested flag: interface, RTL and bench patches, the gate-level patch
   and its ECO stage, both equivalence proofs, review rows U1 to U3, and its
-  sign-off (r10)
+  sign-off (r10, r11)
 - scan shift through all 16 chains and the four-state reset check on every
   routed netlist
 
@@ -99,8 +99,6 @@ Open:
   markers in the other windows are not known.
 - The drop analysis holds for bumps at the listed sites only (integration
   notes, Power).
-- The release run of all three revisions from a clean checkout (release 1.1)
-  is recorded below once it has run.
 
 ## Using the repository
 
@@ -125,23 +123,34 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
 
+## Release 1.1
+
+Release 1.1 is commit f330af8. It adds the contested-flag revision to release
+1.0, which it contains unchanged: `make` still rebuilds the base and
+production databases byte for byte. The new revision is made by the RTL and
+bench patches in `eco/contested/`, applied to a copy, the gate-level patch
+script `flow/contested_patch.py` and the ECO stage `flow/eco_contested.tcl`,
+and is judged by `signoff/kerria_icu_contested.toml`. The entries that all
+configurations share now stand in `signoff/kerria_icu.shared.toml`.
+`make contested-views` builds its hand-off views into `build/contested/views`;
+no built file is committed. In base and production bit 27 of each combined
+candidate stays 0, and in the contested-flag revision it carries the flag
+(integration notes).
+
+Its release run (r11): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit f330af8 gave SIGNOFF PASS on all three revisions and
+passed the project's own checks on each, in 92 minutes on 8 jobs. Commits
+after f330af8 only record these results.
+
 ## Release 1.0
 
-Release 1.0 is commit ff67a21. It holds the frozen RTL and its testbench,
-the constraints of both modes, the flow from synthesis to GDS, the ECO round
-that makes the production revision, the sign-off configurations of both
-revisions, the project's own checks, the documents and the run records.
-`make views` and `make eco-views` build each revision's hand-off views (GDS,
-LEF, Liberty and SPEF at SS, TT and FF, netlist with scan chains, SDC per
-mode) into `build/`; no built file is committed.
-
-Its release runs (r09): `make signoff SIGNOFF_FLAGS=--release` from a clean
+Release 1.0 is commit ff67a21, with the base and production revisions. Its
+release runs (r09): `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of commit 8ac6cb0 gave SIGNOFF PASS on the base and passed the
 project's own checks on both revisions, and failed the production revision
 only on its record check, for want of the touched-share row. With that row
 written, the production revision's whole run with the release bars passed at
-ff67a21 in the same checkout. Commits after ff67a21 only record these
-results.
+ff67a21 in the same checkout.
 
 ## Documents
 
