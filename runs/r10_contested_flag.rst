@@ -94,7 +94,9 @@ with the D inputs of the five bit 27 registers tied low in a copy of the
 netlist, as the frozen RTL ties them. Everything else was compared: every
 other output bit and every register of the frozen RTL. The ten new registers
 then feed nothing that is compared. Left out were bit 27 of words 0 to 4 and
-the new registers, nothing more.
+the new registers, nothing more. The same proof with nothing tied, the bad
+input of this check, was run once by hand on a build with the release run's
+final DEF: it ended NOT-EQUIVALENT (exit 1) after 204 s, as it must.
 
 Own checks
 ==========
