@@ -51,6 +51,6 @@ with exit 0.
 
    scan-shift: PASS, 16 of 16 chains pass, 10242 scan flops, 13067 cells simulated (scan cone)
    xcheck-netlist (build/contested/layout/final.v): pass
-   eqcheck exit 0 after 141 s (equivalent)      # contested-flag netlist against the patched RTL
-   eqcheck exit 0 after 21 s (equivalent)       # against the frozen RTL, flag left out
+   equivalence: exit 0 after 141 s              # contested-flag netlist against the patched RTL
+   equivalence: exit 0 after 21 s               # against the frozen RTL, flag left out
    PASS touched_share: 65 of 65524 base instances touched (60 added, 5 removed, 0 resized, 0 swapped, 0 moved)
