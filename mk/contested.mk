@@ -83,7 +83,7 @@ equiv-contested: $(CONTESTED_LAYOUT)/final.odb $(CONTESTED_SYNTH)
 # The routed netlist against the frozen RTL, with the flag's output registers left out: their
 # inputs are tied low in the netlist's copy, as the frozen RTL ties them. The new registers then
 # reach no output, and everything else must still be equal.
-CONTESTED_FLAG_PINS := $(foreach lane,0 1 2 3 4,u_output.out_data[$(shell echo $$((32 * $(lane) + 27)))]$$_DFF_P_/D)
+CONTESTED_FLAG_PINS := $(foreach bit,27 59 91 123 155,u_output.out_data[$(bit)]$$_DFF_P_/D)
 equiv-confined: private NETLIST := $(CONTESTED_LAYOUT)/final.v
 equiv-confined: private EQUIV_DIR := $(BUILD)/equiv_confined
 equiv-confined: private EQUIV_EXTRA := tie_pins '$(CONTESTED_FLAG_PINS)'
