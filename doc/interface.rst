@@ -87,8 +87,10 @@ Output word
    second_used [24]    1 when the lane took its second-best segment
    beyond_lane [25]    1 for a candidate *j* >= ``LANES``
    matched     [26]    1 when a segment was assigned
-   contested   [27]    1 when the assigned segment was also claimed by
-                       another lane in the same round (contested-flag
+   contested   [27]    1 when the lane won its best segment and another
+                       lane claimed the same best segment, or won its
+                       second-best segment and another lane fell back
+                       to the same second-best segment (contested-flag
                        revision on, 0 in base and production)
    reserved    [30:28] always 0
    valid       [31]    the input candidate's valid bit
