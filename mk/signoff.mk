@@ -1,6 +1,7 @@
 # Whole sign-off from a clean checkout: the flow to GDS and views, the production revision's ECO
-# rounds, the contested-flag revision's functional ECO, the views of each, the sign-off command
-# on all three revisions, and the project's own checks of what the command does not measure. Every part runs even when an earlier one fails, and the target
+# rounds, the contested-flag revision's functional ECO, the speed grade's ECO rounds, the views of
+# each, the sign-off command on all four revisions, and the project's own checks of what the
+# command does not measure. Every part runs even when an earlier one fails, and the target
 # fails if any did.
 
 .PHONY: signoff signoff-command signoff-own
@@ -11,11 +12,12 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish views eco eco-views contested contested-views || status=1; \
+	$(MAKE) --no-print-directory finish views eco eco-views contested contested-views fast fast-views || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory contested-own || status=1; \
+	$(MAKE) --no-print-directory fast-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed, see above"; fi; \
 	exit $$status
 
@@ -25,6 +27,7 @@ signoff-command:
 	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/$(TOP)_contested.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # own checks: floorplan and scan targets, clock tree, SLVT share and utilization, a shift
@@ -48,7 +51,7 @@ DRC_SEEDS_ECO := 21 22 23 24
 DRC_SEEDS_CONTESTED := 31 32 33 34
 DRC_WINDOWS = python3 checks/drc_windows.py --die $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
 
-.PHONY: drc-seeds drc-seeds-eco drc-seeds-contested
+.PHONY: drc-seeds drc-seeds-eco drc-seeds-contested drc-seeds-fast
 
 # $(call drc_draws,CONFIG NAME,SEEDS,FOLDER PREFIX)
 define drc_draws
@@ -68,3 +71,6 @@ drc-seeds-eco:
 
 drc-seeds-contested:
 	$(call drc_draws,$(TOP)_contested,$(DRC_SEEDS_CONTESTED),drc_contested)
+
+drc-seeds-fast:
+	$(call drc_draws,$(TOP)_fast,$(DRC_SEEDS_FAST),drc_fast)

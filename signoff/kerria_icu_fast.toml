@@ -1,0 +1,76 @@
+# Kerria-ICU speed grade at 1.125 GHz: timing ECO rounds on a copy of the routed contested-flag database
+include = ["signoff/kerria_icu.limits.toml", "signoff/kerria_icu.power.toml", "signoff/kerria_icu.shared.toml"]
+design = "eco/fast/design.json"
+patience = 3
+
+# clk and s_axi_aclk come from one source, s_axi_aclk at half rate with rising edges aligned
+related_clocks = [["clk", "s_axi_aclk"]]
+
+# The last round by default; a round's own database, or the start, can be judged with -D layout=FOLDER.
+[vars]
+layout = "build/fast/final"
+contested = "build/contested/layout"
+
+# The patched RTL synthesized is the reference of the equivalence check, as for the start.
+[files]
+synth = "build/contested/synth/kerria_icu.v"
+def = "$layout/final.def"
+gds = "$layout/final.gds"
+
+# The contested-flag database is the start, and what netlist freeze fixed must not move.
+[frozen]
+start = "$contested/final.def"
+keep = [
+    "ports",      # the chip wires to the same ports
+    "pins",       # pin shapes are frozen with the floorplan
+    "pin_order",  # the link layer and the sorter abut in that order
+    "outline",    # die and core are fixed at RTL freeze and never grown
+    "logic",      # rounds may resize, buffer and swap, never change the function
+]
+layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
+reason = "netlist freeze: patched RTL, function, floorplan, macros, pins and power grid stay as in the contested-flag revision"
+
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+# Both modes at the speed grade's period; port budgets are shares of it in the constraints
+[[mode]]
+name = "func"
+sdc = ["constraints/kerria_icu.sdc"]
+vars = { PERIOD = "889" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kerria_icu.sdc"]
+vars = { PERIOD = "889" }
+
+# Power and static drop at 0.889 ns, on the patched bench's workload
+[power]
+workload = "test=workload,seed=1"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# The supply feed points are the base's, since the mesh that they stand on is frozen.
+[[rebuilt]]
+committed = "signoff/kerria_icu.power.toml"
+built = "$layout/bumps.toml"
+
+[[goal]]
+figure = "period_ns"
+max = 0.889
+
+# Touched instances against the contested-flag database, over its 65,579 instances less fill
+# and taps (65,569 cells and 10 SRAMs). A cell both resized and moved counts twice here.
+[[goal]]
+figure = "touched_pct"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65579"
+max = 4.0
