@@ -126,3 +126,14 @@ fast-own: fast
 	  $(MAKE) --no-print-directory $$target || { echo "fast-own: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# Picture of the swapped cells over the floorplan, committed with make doc-images
+$(FAST_DIR)/vt_changes.png: $(FAST_FINAL)/final.odb flow/vt_image.py
+	python3 flow/vt_image.py --start $(CONTESTED_LAYOUT)/final.def --final $(FAST_FINAL)/final.def \
+	  --macro-size $(shell sed -n 's/^ *SIZE \([0-9.]*\) BY \([0-9.]*\) ;/\1 \2/p' $(PLATFORM_DIR)/lef/fakeram_256x64.lef) \
+	  --pixels 600 --output $@
+
+doc/images/fast_swaps.png: $(FAST_DIR)/vt_changes.png
+	convert $< -colors 16 $@
+
+doc-images: doc/images/fast_swaps.png
