@@ -1,6 +1,6 @@
 # Continuous integration: function checks of the sign-off command beside the flow through placement.
 # The production revision's configuration is held to the lock and its design file at every landing,
-# and the contested-flag revision's also runs its patched bench.
+# and the contested-flag revision and the speed grade also run the patched bench at their periods.
 
 .PHONY: ci ci-function ci-layout
 
@@ -17,6 +17,8 @@ ci-function:
 	$(MAKE) --no-print-directory contested-source
 	signoff run signoff/$(TOP)_contested.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) \
 	  --out $(BUILD)/signoff/ci_function_contested
+	signoff run signoff/$(TOP)_fast.toml --only lock,design,bench -j $(CI_SIGNOFF_JOBS) \
+	  --out $(BUILD)/signoff/ci_function_fast
 
 # The placed, scan-stitched netlist is proved equal to the RTL, and the placed DEF held to the
 # constraints' limits (early sign-off) and to the floorplan and scan targets.

@@ -82,3 +82,43 @@ Round plan
 3. Further rounds only if sign-off's timing shows another cause. The
    high-fanout bounds nets could be split, and the clock of a late launch
    register moved, but the swaps left both unneeded.
+
+Rounds
+======
+
+Round 1 swapped 173 cells in its first pass and 27 in its second, 200 in
+all, and left no endpoint under +10 ps in the flow's timing. No endpoint came
+under the hold margin at any corner, so no buffer was added and nothing was
+routed again. The swaps were 47 FAx1 of the carry chains, 90 AND-OR and
+OR-AND cells of the selects, 48 buffers and inverters, most of them in the
+fanout trees of the window bounds, and 15 small gates. Sign-off then put the SRAM reads of the window bounds first, at
++11.2 ps. Round 2 swapped 25 more cells on 11 SRAM paths, in two passes, and
+the worst setup path at SS is again from register to register (match cell
+``partial[8]`` of lane 4, behind its window bounds).
+
+================================== ========== ========== ==========
+figure                             start      round 1    round 2
+================================== ========== ========== ==========
+setup WNS, SS, sign-off            -9.5 ps    +11.2 ps   +17.6 ps
+setup TNS, SS, sign-off            -48.5 ps   0          0
+setup worst slack, TT, sign-off    +172.6 ps  +183.9 ps  +190.2 ps
+hold, FF / TT / SS, sign-off       +8.4 / +13.6 / +18.2 ps, unchanged
+setup WNS, SS, flow                -19.1 ps   +10.3 ps   +10.3 ps
+setup TNS, SS, flow                -231.3 ps  0          0
+hold, FF, flow                     +10.1 ps   +10.1 ps   +10.1 ps
+hold, SS, flow                     +22.2 ps   +22.2 ps   +22.2 ps
+failing endpoints, SS, flow        31         0          0
+SRAM paths under +34 ps, flow      n/a        11         0
+slew, capacitance, fanout          none       none       none
+cells swapped LVT to SLVT          0          200        25
+cells added, removed, moved        0          0          0
+router and DRC markers             0          0          0
+================================== ========== ========== ==========
+
+Sign-off figures come from ``--only slack,electrical`` runs on each round's
+database (folders ``build/signoff/fast_start``, ``fast_r1`` and ``fast_r2``),
+and shift mode read the same hold figures as ``func``. The flow's come from
+each round's summary and survey. The touched check counted 200 swaps in
+round 1 and 25 in round 2 against the database before each (``checks/touched.py``,
+against the start's 65,579 instances, fill and taps aside). Each round took
+under 30 s on 8 threads.
