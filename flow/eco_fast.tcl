@@ -7,6 +7,7 @@ source [file dirname [info script]]/eco_common.tcl
 set round_in $env(ECO_IN)
 set setup_target $env(FAST_SETUP_TARGET)
 set sram_setup_target $env(FAST_SRAM_SETUP_TARGET)
+set hold_target $env(FAST_HOLD_TARGET)
 set stages_per_path $env(FAST_STAGES_PER_PATH)
 set reports $layout_dir/reports
 file mkdir $reports
@@ -120,7 +121,7 @@ puts "eco: [llength $swapped] cells swapped to SLVT, $left endpoints still under
 add_sram_hold_margin
 set hold_endpoints {}
 foreach corner {ff tt ss} {
-  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_margin \
+  foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $hold_target \
       -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
     set pin [get_property $path endpoint]
     if {[get_property $pin direction] ne "input"} {
@@ -136,10 +137,10 @@ unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name
   -filter "name == $sram_clock_pin"]
 set report [open $reports/eco_hold_endpoints.txt w]
 dict for {name figure} $hold_endpoints {
-  puts $report "$name {*}$figure"
+  puts $report "$name [join $figure]"
 }
 close $report
-puts "eco: [dict size $hold_endpoints] endpoints under $hold_margin ps of hold"
+puts "eco: [dict size $hold_endpoints] endpoints under $hold_target ps of hold"
 
 # Hold buffers, with fill laid again and every other cell locked
 remove_fillers

@@ -75,7 +75,7 @@ set setup_paths [find_timing_paths -path_delay max -corner ss -slack_max 0 \
   -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 set hold_paths [find_timing_paths -path_delay min -corner ff -slack_max $hold_margin \
   -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
-set near_paths [find_timing_paths -path_delay max -corner ss -slack_max 60 \
+set near_paths [find_timing_paths -path_delay max -corner ss -slack_max 100 \
   -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 
 set out [open $reports/survey_classes.txt w]
@@ -88,6 +88,17 @@ puts $out "hold endpoints under $hold_margin ps at FF, by class: [llength $hold_
 dict for {class count} [count_classes $hold_paths] {
   puts $out [format "  %-18s %6d" $class $count]
 }
+set worst {}
+foreach path $near_paths {
+  set class [path_class $path]
+  if {![dict exists $worst $class]} {
+    dict set worst $class [get_property $path slack]
+  }
+}
+puts $out "worst setup slack at SS by class, of the endpoints under 100 ps:"
+dict for {class slack} $worst {
+  puts $out [format "  %-18s %7.1f ps" $class $slack]
+}
 close $out
 
 set bins {}
@@ -98,6 +109,9 @@ foreach path $near_paths {
 set out [open $reports/survey_histogram.txt w]
 puts $out "setup slack at SS, endpoints per 10 ps bin, period $PERIOD ps"
 foreach low [lsort -integer [dict keys $bins]] {
+  if {$low >= 60} {
+    continue
+  }
   puts $out [format "  %5d to %5d ps %6d" $low [expr {$low + 10}] [dict get $bins $low]]
 }
 close $out
