@@ -52,3 +52,21 @@ kerria_icu_eco,synth_cells,54114
 kerria_icu_eco,timed_endpoints,42826
 kerria_icu_eco,touched_pct,0.0519163
 kerria_icu_eco,wire_length_um,578121
+kerria_icu_fast,bench_frames_per_cycle,1
+kerria_icu_fast,bench_latency_cycles,10
+kerria_icu_fast,bench_workload_end_ns,13735
+kerria_icu_fast,bench_workload_start_ns,11053
+kerria_icu_fast,cell_area_um2,9771.17
+kerria_icu_fast,core_area_um2,28045.7
+kerria_icu_fast,die_area_um2,29540.7
+kerria_icu_fast,excepted_endpoints,4
+kerria_icu_fast,exceptions,6
+kerria_icu_fast,hold_slack_ns,0.009576
+kerria_icu_fast,max_delays_ns,1.778
+kerria_icu_fast,period_ns,0.889
+kerria_icu_fast,power_mw,129.664
+kerria_icu_fast,setup_slack_ns,0.017646
+kerria_icu_fast,synth_cells,54319
+kerria_icu_fast,timed_endpoints,42876
+kerria_icu_fast,touched_pct,0.779213
+kerria_icu_fast,wire_length_um,580007
