@@ -8,7 +8,10 @@ second. T1 to T5 come from the review of the supply feed plan, which changed
 before netlist freeze (run r06). U1 to U3 come from the review of the
 contested-flag change, which saw only the change and the specification and
 tried to break it through the second round, resets, load mode and scan
-(run r10). Each row gives the failing case, the fix now in the specification, and
+(run r10). V1 to V7 come from the review of the speed grade's closure, which
+saw the round plan, the constraints and the specification and attacked hold
+after the swaps, the SLVT cap, the port budgets, fixes that break another
+corner, SRAM paths and shift mode (run r12). Each row gives the failing case, the fix now in the specification, and
 the bench run or flow step that covers it. Bench runs are runs of
 ``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
 
@@ -203,3 +206,66 @@ the bench run or flow step that covers it. Bench runs are runs of
      - Each new register joins one of the shortest ``clk`` chains, which
        keeps all of them within one flop (675 or 676).
      - the scan targets of ``checks/floorplan_check.py`` on the revision
+   * - V1
+     - The SRAM has only a typical view, which gives its access 218 ps at
+       every corner, and sign-off adds 10%. The cells on its read paths are
+       1.39 times slower at SS than at TT. If the SRAM slowed alike (1.46
+       times with OCV), round 2 would miss on 23 window-bounds endpoints in
+       all five lanes, by up to 45 ps, so its +34 ps target on SRAM paths
+       had no footing.
+     - serious
+     - Round 3 aims SRAM paths at +80 ps, the 78 ps that such an access
+       would add to the derated view, with more SLVT swaps. Two endpoints
+       stop at +56.3 and +61.5 ps with every cell on them in SLVT, and are
+       listed as open (``sram_ss_estimate``).
+     - the survey's worst slack by class (``make fast-survey``), sign-off's
+       timing of round 3 (run r12)
+   * - V2
+     - Only slack and electrical had been run on the speed grade, so its
+       GDS, netlist, power and drop were not judged.
+     - serious
+     - The whole sign-off ran on the final database and passed, and so did
+       the project's own checks.
+     - ``signoff run signoff/kerria_icu_fast.toml``, ``make fast-own`` (run
+       r12)
+   * - V3
+     - The run record had the start and plan only, with no figures of the
+       rounds and no mark on the SRAM figures as estimates.
+     - moderate
+     - Run r12 gives each round's figures before and after, and marks every
+       SRAM path figure as an estimate.
+     - run r12
+   * - V4
+     - Sign-off read hold at FF 1.7 ps below the flow (+8.4 against
+       +10.1 ps) and put 18 endpoints (segment and AXI inputs, scan hops)
+       under the 10 ps margin, which the round's hold search saw as met.
+     - minor
+     - Round 3 aims hold at 12 ps in the flow and added 186 delay buffers.
+       One endpoint stays under 10 ps in sign-off (+9.6 ps), listed with
+       ``hold_margin_ff``.
+     - sign-off's hold at FF (run r12)
+   * - V5
+     - The flow read logic paths about 10 ps below sign-off but SRAM paths
+       within 1 ps of it, so round 2 reached +33.1 ps in sign-off against
+       its +34 ps target.
+     - minor
+     - The SRAM target of round 3 is set in sign-off's terms, and each
+       round is judged by sign-off's timing by class.
+     - run r12
+   * - V6
+     - The constraints derate cell delays but not timing checks, so the
+       SRAM's setup and hold values stay at the typical 50 ps, where the
+       specification's stage table plans 55 ps.
+     - minor
+     - None in the constraints, which are frozen with the base. The SRAM
+       inputs keep +186 ps of setup at SS and +20 ps of hold at FF, and the
+       weakness is listed (``sram_check_values``).
+     - sign-off's timing (run r12)
+   * - V7
+     - Round 1 swapped a hold buffer on a late path (``hold12728``), which
+       took 1.2 ps of hold from ``u_control.u_regs.drop_count[8]``.
+     - minor
+     - None. Every round searches hold at every corner after its swaps and
+       buffers each endpoint under the target. That endpoint keeps +30.6 ps
+       at FF.
+     - the round's hold search (``eco_hold_endpoints.txt``)

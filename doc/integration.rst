@@ -7,14 +7,18 @@ macros per lane inside. These notes give what the chip needs to place, clock,
 power and test it. The ports and the register map are in the interface
 specification, and the design is described in the specification.
 
-The block comes in three revisions with one floorplan. The base revision runs
+The block comes in four revisions with one floorplan. The base revision runs
 at 1.02 GHz (0.980 ns) and goes on the first engineering run. The production
 revision runs at 1.0625 GHz (0.941 ns) and is made from the routed base
 database by timing ECO rounds. The contested-flag revision also runs at
 0.941 ns and is made from the routed production database by a functional ECO
-that sets bit 27 of each combined candidate. The floorplan, pins, macros and
-power grid of all three are the base's. The sign-off status of each is kept
-in the README, and the touched instances of each ECO in runs/.
+that sets bit 27 of each combined candidate. The speed grade runs at
+1.125 GHz (0.889 ns) for systems with a shorter Level-1 latency allotment. It
+is the contested-flag revision with threshold swaps from timing ECO rounds,
+so its function, ports and bit 27 are the contested-flag revision's. A frame
+still takes 10 cycles, 8.89 ns instead of 9.41 ns. The floorplan, pins,
+macros and power grid of all four are the base's. The sign-off status of each
+is kept in the README, and the touched instances of each ECO in runs/.
 
 The sorter sees bit 27 (``contested``) of each combined candidate as follows:
 
@@ -22,20 +26,22 @@ The sorter sees bit 27 (``contested``) of each combined candidate as follows:
 revision                bit 27 of ``out_data[32j+31:32j]``
 ======================= ================================================================
 base, production        always 0 (reserved)
-contested-flag          1 in a matched word whose segment another lane also claimed in
-                        the same round of arbitration, as the interface specification
+contested-flag, speed   1 in a matched word whose segment another lane also wanted in
+grade                   the same round of arbitration, as the interface specification
                         defines it, and 0 otherwise
 ======================= ================================================================
 
-Bits 30 to 28 stay reserved and 0 in every revision. Latency, throughput, the
-other bits, the counters and the register map are the same in all three.
+Bits 30 to 28 stay reserved and 0 in every revision. Latency in cycles,
+throughput, the other bits, the counters and the register map are the same in
+all four.
 
 Views
 =====
 
 ``make views`` builds the base revision's views in ``build/views``, ``make
-eco-views`` the production revision's in ``build/eco/views`` and ``make
-contested-views`` the contested-flag revision's in ``build/contested/views``.
+eco-views`` the production revision's in ``build/eco/views``, ``make
+contested-views`` the contested-flag revision's in ``build/contested/views``
+and ``make fast-views`` the speed grade's in ``build/fast/views``.
 Each folder holds the same set, and every view belongs to the revision of its
 folder only:
 
@@ -60,7 +66,13 @@ production database with 38 gates and 10 flip-flops added and 5 tie cells
 removed (run r10). Its LEF differs from production's only in routing
 obstructions, and its Liberty models and SDC are written at 0.941 ns. Its
 netlist and scan chain list must be used with it, since the new flip-flops
-sit in the chains.
+sit in the chains. The speed grade's database is the contested-flag database
+with 325 cells swapped from LVT to their SLVT twins and 186 delay buffers
+added in front of register inputs, with the wires of the nets that they split
+(run r12). A twin has the outline and pins of the cell that it replaces. The
+pins and outline of its LEF and its scan chains are the contested-flag
+revision's, and its netlist differs in cell names and the 186 buffers. Its
+Liberty models and SDC are written at 0.889 ns.
 
 Pins
 ====
@@ -83,17 +95,22 @@ between the clocks. The block balances its ``s_axi_aclk`` tree to its ``clk``
 tree. Port budgets are shares of the period, counted from the mean clock
 arrival at the port registers, so they scale with the revision:
 
-============================== ===================== =============== ===========================
-ports                          share                 base (0.980 ns) production, contested-flag
-                                                                     (0.941 ns)
-============================== ===================== =============== ===========================
-``seg_*`` inputs               40%                   392 ps          376 ps
-``cand_*`` inputs              50%                   490 ps          471 ps
-``out_*`` outputs              45%                   441 ps          424 ps
-``s_axi_*`` inputs and outputs 50% of ``s_axi_aclk`` 980 ps          941 ps
-other ports in ``func``        50%                   490 ps          471 ps
-all ports in ``shift``         40% of 10 ns          4 ns            4 ns
-============================== ===================== =============== ===========================
+============================== ===================== =============== =========================== ===========
+ports                          share                 base (0.980 ns) production, contested-flag  speed grade
+                                                                     (0.941 ns)                  (0.889 ns)
+============================== ===================== =============== =========================== ===========
+``seg_*`` inputs               40%                   392 ps          376 ps                      356 ps
+``cand_*`` inputs              50%                   490 ps          471 ps                      444 ps
+``out_*`` outputs              45%                   441 ps          424 ps                      400 ps
+``s_axi_*`` inputs and outputs 50% of ``s_axi_aclk`` 980 ps          941 ps                      889 ps
+other ports in ``func``        50%                   490 ps          471 ps                      444 ps
+all ports in ``shift``         40% of 10 ns          4 ns            4 ns                        4 ns
+============================== ===================== =============== =========================== ===========
+
+At the speed grade ``s_axi_aclk`` runs at 1.778 ns (562.5 MHz), still half
+the ``clk`` rate with rising edges aligned. The chip's logic around the block
+has less time at this grade: every input must arrive, and every output is
+taken, within the budgets of the last column.
 
 Each port is driven by ``BUFx4_ASAP7_75t_L`` and loads 4 fF in the analysis,
 and the minimum external delay is zero.
@@ -116,8 +133,9 @@ The block has full scan with 16 chains between ``scan_in`` and ``scan_out``,
 15 on ``clk`` and one on ``s_axi_aclk`` (chain 6, from ``scan_in[6]`` to
 ``scan_out[6]``). The ``clk`` chains hold 674 or 675 flops in base and
 production, and 675 or 676 in the contested-flag revision, whose ten new
-flops joined the shortest chains. Each revision's chain order is in the scan
-chain list beside its netlist. In scan shift both clocks run at
+flops joined the shortest chains. The speed grade keeps the contested-flag
+revision's chains. Each revision's chain order is in the scan chain list
+beside its netlist. In scan shift both clocks run at
 10 ns, and ``scan_en`` and ``test_mode`` are both 1. ``test_mode`` bypasses
 the reset synchronizers, so the resets act directly from the pins. The chains
 use SDFH flops and therefore invert at every flop. In functional mode
@@ -163,4 +181,8 @@ LEF gives the M9 straps as the supply pins.
 On that feed the block meets a static drop of at most 3% per rail from the
 pads down to its cells, with 4 mW per SRAM. The chip's own drop above the pads
 adds to this, so the chip's IR budget must leave the block its 3%. The figures
-of each revision are in the README.
+of each revision are in the README. The speed grade draws the most, 129.7 mW
+on the workload at 0.889 ns against 124.7 mW for the contested-flag revision
+at 0.941 ns, and its drop is 2.64% on VDD and 2.66% on VSS (run r12), which
+leaves 0.34 points of the block's 3%. Both figures rest on the 4 mW per
+SRAM.

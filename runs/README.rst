@@ -29,13 +29,19 @@ named in the first column.
    r11_release_1_1        f330af8 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
    r11_release_1_1        f330af8 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
    r11_release_1_1        f330af8 sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
+   r12_speed_grade        20755d7 start (F)    -9.5   -48.5  +8.4    n/a       n/a 65,569 9,758
+   r12_speed_grade        fd68da0 ECO round 3  +10.3  0      +12.0   n/a       0   65,755 9,771
+   r12_speed_grade        fd68da0 sign-off (F) +17.6  0      +9.6    n/a       0   65,755 9,771
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The
 sign-off rows are whole sign-off runs with extracted parasitics and hold at
 FF, at the base revision's 0.980 ns or, where marked (P) and (C), at the
-production and contested-flag revisions' 0.941 ns. The ECO round 1 and ECO
-(C) rows are the flow's own timing of the stage on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
+production and contested-flag revisions' 0.941 ns, or, where marked (F), at
+the speed grade's 0.889 ns. The start (F) row is sign-off's timing of the
+contested-flag database at 0.889 ns (``--only slack,electrical``). The ECO
+round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
+on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
 blocks; other DRC figures are the router's. r06 measured power and static
 drop alone. The cells column counts standard cells without taps and fill, and the area
 column their area, without the ten SRAMs (6,879.7 um2). The overflow column

@@ -79,9 +79,16 @@ Round plan
    whose access arc comes from the typical view (240 ps at SS with its 10%
    derate). These paths get a target of +34 ps, another 10% of that arc on
    top of the 10 ps.
-3. Further rounds only if sign-off's timing shows another cause. The
-   high-fanout bounds nets could be split, and the clock of a late launch
-   register moved, but the swaps left both unneeded.
+3. Round 3, two causes that the review of rounds 1 and 2 found (rows V1 and
+   V4 of the design review). First, the cells on the SRAM read paths are
+   1.39 times slower at SS than at TT, 1.46 times with OCV, while the
+   SRAM's typical view gives its access 218 ps at every corner and sign-off
+   adds only 10%. An access that slowed like the cells around it would take
+   318 ps, 78 ps more than sign-off times, so these paths aim at +80 ps. The
+   flow and sign-off read SRAM paths within 1 ps of each other, so the
+   target needs no offset. Second, sign-off read hold at FF 1.7 ps below the
+   flow (+8.4 against +10.1 ps) and put 18 endpoints under the 10 ps margin
+   that the flow saw as met, so hold aims at 12 ps in the flow.
 
 Rounds
 ======
@@ -91,34 +98,89 @@ all, and left no endpoint under +10 ps in the flow's timing. No endpoint came
 under the hold margin at any corner, so no buffer was added and nothing was
 routed again. The swaps were 47 FAx1 of the carry chains, 90 AND-OR and
 OR-AND cells of the selects, 48 buffers and inverters, most of them in the
-fanout trees of the window bounds, and 15 small gates. Sign-off then put the SRAM reads of the window bounds first, at
-+11.2 ps. Round 2 swapped 25 more cells on 11 SRAM paths, in two passes, and
-the worst setup path at SS is again from register to register (match cell
-``partial[8]`` of lane 4, behind its window bounds).
+fanout trees of the window bounds, and 15 small gates. Sign-off then put the
+SRAM reads of the window bounds first, at +11.2 ps. Round 2 swapped 25 more
+cells on 11 SRAM paths, and the worst setup path at SS was again from
+register to register (match cell ``partial[8]`` of lane 4, behind its window
+bounds).
 
-================================== ========== ========== ==========
-figure                             start      round 1    round 2
-================================== ========== ========== ==========
-setup WNS, SS, sign-off            -9.5 ps    +11.2 ps   +17.6 ps
-setup TNS, SS, sign-off            -48.5 ps   0          0
-setup worst slack, TT, sign-off    +172.6 ps  +183.9 ps  +190.2 ps
-hold, FF / TT / SS, sign-off       +8.4 / +13.6 / +18.2 ps, unchanged
-setup WNS, SS, flow                -19.1 ps   +10.3 ps   +10.3 ps
-setup TNS, SS, flow                -231.3 ps  0          0
-hold, FF, flow                     +10.1 ps   +10.1 ps   +10.1 ps
-hold, SS, flow                     +22.2 ps   +22.2 ps   +22.2 ps
-failing endpoints, SS, flow        31         0          0
-SRAM paths under +34 ps, flow      n/a        11         0
-slew, capacitance, fanout          none       none       none
-cells swapped LVT to SLVT          0          200        25
-cells added, removed, moved        0          0          0
-router and DRC markers             0          0          0
-================================== ========== ========== ==========
+Round 3 swapped 100 cells on SRAM paths in seven passes. Two endpoints,
+``bounds[8]`` and ``bounds[9]`` of lane 3, stopped short of +80 ps with every
+cell on their paths in SLVT. What is left there is the SRAM's clock, which
+arrives 37 ps after the capture registers' (net of reconvergence). The
+round then put a BUFx2 in front of 186 register inputs under 12 ps of hold
+at FF, 157 scan inputs and 29 data inputs, with every other cell
+locked, and routed only the 372 nets whose pins changed, with no marker.
 
-Sign-off figures come from ``--only slack,electrical`` runs on each round's
-database (folders ``build/signoff/fast_start``, ``fast_r1`` and ``fast_r2``),
-and shift mode read the same hold figures as ``func``. The flow's come from
-each round's summary and survey. The touched check counted 200 swaps in
-round 1 and 25 in round 2 against the database before each (``checks/touched.py``,
-against the start's 65,579 instances, fill and taps aside). Each round took
-under 30 s on 8 threads.
+================================== ========== ========== ========== ==========
+figure                             start      round 1    round 2    round 3
+================================== ========== ========== ========== ==========
+setup WNS, SS, sign-off            -9.5 ps    +11.2 ps   +17.6 ps   +17.6 ps
+setup TNS, SS, sign-off            -48.5 ps   0          0          0
+worst SRAM read, SS, sign-off      -1.8 ps    +11.2 ps   +33.1 ps   +56.3 ps
+setup worst slack, TT, sign-off    +172.6 ps  +183.9 ps  +190.2 ps  +201.9 ps
+hold, FF, sign-off                 +8.4 ps    +8.4 ps    +8.4 ps    +9.6 ps
+hold endpoints under 10 ps, FF     18         18         18         1
+setup WNS, SS, flow                -19.1 ps   +10.3 ps   +10.3 ps   +10.3 ps
+setup TNS, SS, flow                -231.3 ps  0          0          0
+worst SRAM read, SS, flow          -3.7 ps    +11.3 ps   +34.7 ps   +54.4 ps
+hold, FF, flow                     +10.1 ps   +10.1 ps   +10.1 ps   +12.0 ps
+hold, SS, flow                     +22.2 ps   +22.2 ps   +22.2 ps   +23.9 ps
+hold, TT, flow                     n/a        +15.2 ps   +15.2 ps   +17.0 ps
+failing endpoints, SS, flow        31         0          0          0
+slew, capacitance, fanout          none       none       none       none
+cells swapped LVT to SLVT          0          200        25         100
+cells added (delay buffers)        0          0          0          186
+nets routed again                  0          0          0          372
+router and DRC markers             0          0          0          0
+================================== ========== ========== ========== ==========
+
+Sign-off figures come from ``--only slack,electrical`` runs on the start and
+on rounds 1 and 2 (folders ``build/signoff/fast_start``, ``fast_r1`` and
+``fast_r2``) and from the whole run on round 3. Shift mode read the same hold
+figures as ``func``. Every figure of an SRAM read is an estimate, since it
+rests on the typical view. The flow's figures come from each round's summary
+and survey. The touched check counted 200, 25 and 286 instances in the three
+rounds against the database before each. Each round took under 30 s on
+8 threads.
+
+Sign-off of the speed grade
+===========================
+
+The whole sign-off of ``signoff/kerria_icu_fast.toml`` ran on round 3's
+database (``build/fast/final``) with ``--record``, at the tree of commit
+fd68da0, and took 27 minutes on 8 jobs:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 327 s
+   PASS  frozen       7 of 7 items passed, 331 s
+   PASS  equiv        6 of 6 items passed, 342 s
+   PASS  drc          3 of 3 items passed, 1396 s
+   PASS  ir           2 of 2 items passed, 1607 s
+   PASS  goals        5 of 5 items passed, 0 s
+   figures: ... power_mw=129.66 period_ns=0.889 setup_slack_ns=0.017646 hold_slack_ns=0.009576 ... touched_pct=0.77921
+   SIGNOFF PASS kerria_icu_fast: 30 passed; not applicable: antenna, levels, faults, record
+
+========================================== ===========================================
+figure                                     speed grade at 0.889 ns
+========================================== ===========================================
+setup, SS                                  +17.6 ps, register to register
+hold, FF                                   +9.6 ps
+static drop, VDD and VSS (est.)            2.64% and 2.66% (18.6 mV, lane 4's pT SRAM)
+power on the workload, TT (est.)           129.7 mW
+port registers from the mean, clk, SS      15.7 ps (limit 44.5 ps)
+clock slew, TT                             45.8 ps
+SLVT share                                 685 of 65,755 cells, 1.0%
+touched, against the start                 511 of 65,579 (186 added, 325 swapped), 0.78%
+touched, against the base                  609 of 65,490 (280 added, 5 removed, 324 swapped), 0.93%
+mutants, coverage                          29 of 30 and 20 of 20, 100% lines, 99.2% branches
+========================================== ===========================================
+
+Sign-off's frozen check agrees with the touched count: 186 cells added, 325
+resized (its term for the swaps), none moved, 372 nets routed again. The
+project's own checks passed on the final database (``make fast-own``):
+touched share against the start and the base, floorplan and scan targets,
+clock tree, SLVT share, the shift through all 16 chains, the four-state reset
+check on the routed netlist, and equivalence of the routed netlist with the
+patched RTL.

@@ -15,7 +15,10 @@ and the production revision at 1.0625 GHz (0.941 ns), made from the routed
 base database by timing ECO rounds. Everything is implemented at 0.941 ns
 from the first run. The contested-flag revision, also at 0.941 ns, is a
 functional ECO on the routed production database that sets bit 27 of each
-combined candidate when another lane claimed the same segment.
+combined candidate when another lane claimed the same segment. The speed
+grade runs the contested-flag revision at 1.125 GHz (0.889 ns), made from its
+routed database by timing ECO rounds, for systems with a shorter Level-1
+latency allotment.
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
@@ -23,6 +26,13 @@ Routed layout of the base revision (runs r07 and r09; production adds 34
 buffers to it, and the contested-flag revision 60 cells more): window SRAMs
 along the north edge, pT SRAMs along the south edge, the match array between
 them, segment pins on the west edge and sorter outputs on the east edge.
+
+<img src="doc/images/fast_swaps.png" width="300" alt="Cells of the speed grade swapped from LVT to SLVT, over the SRAMs">
+
+The 325 cells that the speed grade's rounds swapped to SLVT (run r12), over
+the ten SRAMs. They sit on the match cells' carry chains in the middle of the
+die, on the window SRAMs' read paths below the north band, and on the
+counters' increment logic near the south band.
 
 **Status: all three revisions are signed off (release 1.1).** The base,
 production and contested-flag revisions passed the whole sign-off with the
@@ -47,28 +57,31 @@ Each figure names its run and that run's commit. r11 is the release run of
 all three revisions from a clean checkout. Figures marked (est.) rest on the
 4 mW per SRAM that the specification gives for analysis. The SRAM timing model
 is typical-only, so SRAM-bound paths are estimates too, but the worst setup
-path at SS runs from register to register in all three revisions (r11).
+path at SS runs from register to register in all four revisions (r11, r12).
+The speed grade's SRAM reads are given beside its setup figure, and what they
+would read with an SRAM slowed at SS like its neighbours is in `tb/pending`
+(`sram_ss_estimate`).
 
-| target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns |
-|---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r11 (f330af8) | all pass, r11 (f330af8) | all pass with the patched bench, r11 (f330af8) |
-| throughput | at least 1.0 frame per cycle | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) |
-| latency, input pins to output pins | at most 10 cycles | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r11 (f330af8) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r11 (f330af8) |
-| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist |
-| starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r11 (f330af8) |
-| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r11 (f330af8) | +42.7 ps, r11 (f330af8) | +42.5 ps, r11 (f330af8) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r11 (f330af8) | +7.9 ps at FF, r11 (f330af8) | +8.4 ps at FF, r11 (f330af8) |
-| SLVT share of cells | at most 35% | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) |
-| power on the workload, TT | recorded | 121.4 mW (est.), r11 (f330af8) | 124.6 mW (est.), r11 (f330af8) | 124.7 mW (est.), r11 (f330af8) |
-| touched instances | at most 4% of the base's 65,490, fill and taps aside | | 34 (0.05%) against the base, r11 (f330af8) | 65 (0.10%) against production, r11 (f330af8) |
-| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) |
+| target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns | speed grade, 0.889 ns |
+|---|---|---|---|---|---|
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r11 (f330af8) | all pass, r11 (f330af8) | all pass with the patched bench, r11 (f330af8) | all pass with the patched bench, r12 (fd68da0) |
+| throughput | at least 1.0 frame per cycle | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r12 (fd68da0) |
+| latency, input pins to output pins | at most 10 cycles | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r12 (fd68da0) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r12 (fd68da0) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r11 (f330af8) | 29 of 30, 20 of 20, r12 (fd68da0) |
+| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist | the base's netlist |
+| starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan | the base's floorplan |
+| outline | height 1.4 x width | 145.260 x 203.364 um, r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r12 (fd68da0) |
+| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement | the base's placement |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r11 (f330af8) | +42.7 ps, r11 (f330af8) | +42.5 ps, r11 (f330af8) | +17.6 ps, register to register; SRAM reads +56.3 ps (est.), r12 (fd68da0) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r11 (f330af8) | +7.9 ps at FF, r11 (f330af8) | +8.4 ps at FF, r11 (f330af8) | +9.6 ps at FF, r12 (fd68da0) |
+| SLVT share of cells | at most 35% | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 1.0%, r12 own checks (fd68da0) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r12 (fd68da0) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) | pass; DRCWINDOWS |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.64%, VSS 2.66% (est.), r12 (fd68da0) |
+| power on the workload, TT | recorded | 121.4 mW (est.), r11 (f330af8) | 124.6 mW (est.), r11 (f330af8) | 124.7 mW (est.), r11 (f330af8) | 129.7 mW (est.), r12 (fd68da0) |
+| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,579 for the speed grade), fill and taps aside | | 34 (0.05%) against the base, r11 (f330af8) | 65 (0.10%) against production, r11 (f330af8) | 511 (0.78%) against contested-flag, 609 (0.93%) against the base, r12 (fd68da0) |
+| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS without the release bars, r12 (fd68da0) |
 
 ## What is closed and what is open
 
@@ -84,17 +97,23 @@ Closed:
 - the contested flag: interface, RTL and bench patches, the gate-level patch
   and its ECO stage, both equivalence proofs, review rows U1 to U3, and its
   sign-off (r10, r11)
+- the speed grade at 0.889 ns: three ECO rounds of threshold swaps and hold
+  buffers planned from the timing survey, review rows V1 to V7, and its
+  sign-off (r12)
 - scan shift through all 16 chains and the four-state reset check on every
   routed netlist
 
 Open:
 
-- Hold at FF keeps +7.5 ps (base), +7.9 ps (production) and +8.4 ps
-  (contested-flag) in sign-off's timing, under the 10 ps that the flow
-  repairs to. Round 1 fixed the 34 endpoints that the flow's own extraction
-  put under that margin; sign-off's extraction still puts 18 there, mostly
-  port registers and scan inputs (run r09). The sign-off limit is zero, so
-  all three pass.
+- Hold at FF keeps +7.5 ps (base), +7.9 ps (production), +8.4 ps
+  (contested-flag) and +9.6 ps (speed grade) in sign-off's timing, under the
+  10 ps that the flow repairs to. Sign-off's extraction puts 18 endpoints of
+  the production revision there, mostly port registers and scan inputs (run
+  r09), and one of the speed grade, whose round 3 aimed hold at 12 ps in the
+  flow (run r12). The sign-off limit is zero, so all four pass.
+- The speed grade's SRAM reads would miss by about 22 ps if the SRAM slowed
+  at SS like the cells on its paths. The SRAM has a typical view only, and
+  the estimate is in `tb/pending` (`sram_ss_estimate`).
 - The DRC deck has seen about half of the die's windows (table above), so
   markers in the other windows are not known.
 - The drop analysis holds for bumps at the listed sites only (integration
@@ -104,7 +123,7 @@ Open:
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: function checks of the sign-off command (with the patched bench of the contested-flag revision), the flow through placement, equivalence of the placed netlist, early sign-off of the placed design, and the floorplan check |
+| `make ci` | the test command: function checks of the sign-off command (with the patched bench of the contested-flag revision and the speed grade), the flow through placement, equivalence of the placed netlist, early sign-off of the placed design, and the floorplan check |
 | `make bench` | every bench run in the open-source simulator, as sign-off runs it |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each reruns only when its inputs' content changes |
 | `make equiv NETLIST=FILE` | proves a netlist equal to the RTL |
@@ -114,8 +133,10 @@ Open:
 | `make check-touched` | counts the instances that the ECO rounds touched, against the base |
 | `make contested`, `make contested-views` | the contested-flag revision: the patched RTL and bench in `build/contested/source`, the gate-level patch and the ECO stage on a copy of the routed production database, and its hand-off views in `build/contested/views` |
 | `make contested-own` | the own checks of the contested-flag revision, with both equivalence proofs (`make equiv-contested`, `make equiv-confined`) and its touched count against production (`make check-touched-contested`) |
-| `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested` | four more draws of the sign-off DRC windows on a revision's GDS, and the windows covered |
-| `make signoff` | rebuilds all three revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
+| `make fast`, `make fast-views`, `make fast-survey` | the speed grade: ECO rounds on a copy of the routed contested-flag database, its hand-off views in `build/fast/views`, and the timing survey of each round at 0.889 ns (failing endpoints by class, histogram, worst paths) |
+| `make fast-own` | the own checks of the speed grade, with its touched count against the contested-flag database and the base (`make check-touched-fast`, `make check-touched-fast-base`) and the equivalence proof (`make equiv-fast`) |
+| `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested`, `make drc-seeds-fast` | more draws of the sign-off DRC windows on a revision's GDS, and the windows covered |
+| `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
 needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
