@@ -1,0 +1,139 @@
+#!/usr/bin/env python3
+"""Runs the kit's DRC deck on the windows of the die that no sign-off draw has checked, and
+fails on any rule that fires there and in none of the drawn windows that sign-off passed."""
+
+import argparse
+import math
+import os
+import re
+import subprocess
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+
+from drc_windows import window_of
+from floorplan_check import Checker, run_check
+
+NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
+
+
+def drawn_places(runs, columns, rows, width, height):
+    places = set()
+    for run in runs:
+        paths = sorted(os.path.join(run, "drc", name) for name in os.listdir(os.path.join(run, "drc"))
+                       if re.fullmatch(r"window\d+\.gds", name))
+        if not paths:
+            raise ValueError(f"{run} holds no drc window layouts")
+        places |= {window_of(path, columns, rows, width, height) for path in paths}
+    return places
+
+
+def stock_rules(runs):
+    """Rules with markers in windows that a passing sign-off run drew"""
+    rules = set()
+    for run in runs:
+        with open(os.path.join(run, "drc", "violations.txt")) as violations:
+            rules |= {line.split()[0] for line in violations if line.strip()}
+    return rules
+
+
+def window_box(place, pitch, width, height, margin):
+    column, row = place
+    return db.DBox(max(0.0, column * pitch[0] - margin), max(0.0, row * pitch[1] - margin),
+                   min(width, (column + 1) * pitch[0] + margin), min(height, (row + 1) * pitch[1] + margin))
+
+
+def clip_windows(gds, places, pitch, width, height, margin, output):
+    layout = db.Layout()
+    layout.read(gds)
+    top = layout.top_cell()
+    undrawn = layout.create_cell("undrawn_windows")
+    for place in sorted(places):
+        box = window_box(place, pitch, width, height, margin).to_itype(layout.dbu)
+        clip = layout.clip(top.cell_index(), box)
+        undrawn.insert(db.CellInstArray(clip, db.Trans()))
+    options = db.SaveLayoutOptions()
+    options.select_cell(undrawn.cell_index())
+    layout.write(output, options)
+
+
+def rule_name(category):
+    """The rule of a marker category. The kit's deck joins some rules' names to their
+    descriptions without a space, which leaves the name twice at the start."""
+    name = re.match(r"[A-Za-z0-9_.+\-]*", category.strip().strip("'")).group(0)
+    half = len(name) // 2
+    if len(name) % 2 == 0 and name[:half] == name[half:]:
+        name = name[:half]
+    return name
+
+
+def markers(report):
+    """(rule, x, y) of each marker's centre, in um"""
+    found = []
+    for item in ElementTree.parse(report).getroot().iter("item"):
+        rule = rule_name(item.findtext("category", ""))
+        numbers = [float(value) for text in (value.text or "" for value in item.iter("value"))
+                   for value in NUMBER.findall(text.split(":", 1)[-1])]
+        if not rule or len(numbers) < 2:
+            raise ValueError(f"marker of {rule or 'no rule'} without coordinates in {report}")
+        xs, ys = numbers[0::2], numbers[1::2]
+        found.append((rule, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--gds", required=True)
+    parser.add_argument("--deck", required=True, help="the kit's KLayout DRC deck")
+    parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
+    parser.add_argument("--window", type=float, default=10.0, help="nominal window size, um")
+    parser.add_argument("--margin", type=float, default=1.0, help="layout kept around each window, um")
+    parser.add_argument("--out", required=True, help="folder for the clipped layout and the report")
+    parser.add_argument("--timeout", type=int, default=3600, help="seconds the deck may take")
+    parser.add_argument("runs", nargs="+", help="output folders of passing sign-off runs that ran drc")
+    args = parser.parse_args()
+
+    width, height = args.die
+    columns, rows = math.ceil(width / args.window), math.ceil(height / args.window)
+    # The draws split the die into equal windows, a little under the nominal size.
+    pitch = (width / columns, height / rows)
+    drawn = drawn_places(args.runs, columns, rows, width, height)
+    undrawn = {(column, row) for column in range(columns) for row in range(rows)} - drawn
+    stock = stock_rules(args.runs)
+    checker = Checker()
+    print(f"INFO windows: {len(drawn)} drawn by sign-off, {len(undrawn)} of {columns * rows} never drawn")
+    if not undrawn:
+        checker.report("coverage", True, "sign-off's draws reached every window")
+        return checker.verdict()
+
+    os.makedirs(args.out, exist_ok=True)
+    clipped = os.path.join(args.out, "undrawn.gds")
+    report = os.path.join(args.out, "undrawn.lyrdb")
+    for path in (clipped, report):
+        if os.path.exists(path):
+            os.remove(path)
+    clip_windows(args.gds, undrawn, pitch, width, height, args.margin, clipped)
+    subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={clipped}", "-rd", f"report_file={report}"],
+                   check=True, timeout=args.timeout, stdout=subprocess.DEVNULL)
+
+    inside = {}
+    for rule, x, y in markers(report):
+        place = (min(columns - 1, int(x // pitch[0])), min(rows - 1, int(y // pitch[1])))
+        if place in undrawn:
+            inside.setdefault(rule, []).append(place)
+    for rule in sorted(inside):
+        places = inside[rule]
+        detail = f"{len(places)} markers in {len(set(places))} windows, first at window {min(places)}"
+        if rule in stock:
+            print(f"INFO {rule}: {detail}, a rule that also fires in windows that sign-off passed")
+        else:
+            checker.report(f"rule/{rule}", False, f"{detail}, and in no drawn window")
+    checker.report("undrawn", all(rule in stock for rule in inside),
+                   f"{len(undrawn)} windows checked, {sum(map(len, inside.values()))} markers in "
+                   f"{len(inside)} rules, {len([rule for rule in inside if rule not in stock])} of them beyond "
+                   f"the {len(stock)} rules of the drawn windows")
+    return checker.verdict()
+
+
+if __name__ == "__main__":
+    run_check(main)
