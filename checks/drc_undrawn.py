@@ -48,13 +48,16 @@ def clip_windows(gds, places, pitch, width, height, margin, output):
     layout.read(gds)
     top = layout.top_cell()
     undrawn = layout.create_cell("undrawn_windows")
+    names = {undrawn.name}
     for place in sorted(places):
         box = window_box(place, pitch, width, height, margin).to_itype(layout.dbu)
         clip = layout.clip(top.cell_index(), box)
         undrawn.insert(db.CellInstArray(clip, db.Trans()))
+        names.add(layout.cell(clip).name)
     options = db.SaveLayoutOptions()
     options.select_cell(undrawn.cell_index())
     layout.write(output, options)
+    return names
 
 
 def rule_name(category):
@@ -68,16 +71,26 @@ def rule_name(category):
 
 
 def markers(report):
-    """(rule, x, y) of each marker's centre, in um"""
+    """(rule, cell, x, y) of each marker, its centre in um in the frame of its cell"""
+    root = ElementTree.parse(report).getroot()
+    # The deck names M1.S.2 with blanks alone, so that rule is read from its description.
+    rules = {}
+    for category in root.find("categories").iter("category"):
+        name = category.findtext("name", "")
+        described = re.match(r"\s*([A-Za-z0-9_.+\-]+) :", category.findtext("description", ""))
+        rules[name] = rule_name(name) or (described.group(1) if described else "")
     found = []
-    for item in ElementTree.parse(report).getroot().iter("item"):
-        rule = rule_name(item.findtext("category", ""))
+    for item in root.iter("item"):
+        category = item.findtext("category", "").strip()
+        if category.startswith("'") and category.endswith("'"):
+            category = category[1:-1]
+        rule = rules.get(category) or rule_name(category)
         numbers = [float(value) for text in (value.text or "" for value in item.iter("value"))
                    for value in NUMBER.findall(text.split(":", 1)[-1])]
         if not rule or len(numbers) < 2:
             raise ValueError(f"marker of {rule or 'no rule'} without coordinates in {report}")
         xs, ys = numbers[0::2], numbers[1::2]
-        found.append((rule, (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
+        found.append((rule, item.findtext("cell", "").strip(), (min(xs) + max(xs)) / 2, (min(ys) + max(ys)) / 2))
     return found
 
 
@@ -112,15 +125,22 @@ def main():
     for path in (clipped, report):
         if os.path.exists(path):
             os.remove(path)
-    clip_windows(args.gds, undrawn, pitch, width, height, args.margin, clipped)
+    top_cells = clip_windows(args.gds, undrawn, pitch, width, height, args.margin, clipped)
     subprocess.run(["klayout", "-b", "-r", args.deck, "-rd", f"in_gds={clipped}", "-rd", f"report_file={report}"],
                    check=True, timeout=args.timeout, stdout=subprocess.DEVNULL)
 
+    # A marker inside a cell's own layout is reported in that cell's frame. Those cells are the
+    # kit's, held to their library by LVS, or cells that the clip cut at a margin.
     inside = {}
-    for rule, x, y in markers(report):
+    in_cells = 0
+    for rule, cell, x, y in markers(report):
+        if cell not in top_cells:
+            in_cells += 1
+            continue
         place = (min(columns - 1, int(x // pitch[0])), min(rows - 1, int(y // pitch[1])))
         if place in undrawn:
             inside.setdefault(rule, []).append(place)
+    print(f"INFO {in_cells} markers lie inside the layouts of cells, kit cells or cells cut by the clip")
     for rule in sorted(inside):
         places = inside[rule]
         detail = f"{len(places)} markers in {len(set(places))} windows, first at window {min(places)}"
