@@ -120,8 +120,9 @@ def main():
         return checker.verdict()
 
     os.makedirs(args.out, exist_ok=True)
-    clipped = os.path.join(args.out, "undrawn.gds")
-    report = os.path.join(args.out, "undrawn.lyrdb")
+    # KLayout takes a relative report path from the layout's folder, so both are given whole.
+    clipped = os.path.abspath(os.path.join(args.out, "undrawn.gds"))
+    report = os.path.abspath(os.path.join(args.out, "undrawn.lyrdb"))
     for path in (clipped, report):
         if os.path.exists(path):
             os.remove(path)
