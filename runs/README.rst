@@ -32,6 +32,10 @@ named in the first column.
    r12_speed_grade        20755d7 start (F)    -9.5   -48.5  +8.4    n/a       n/a 65,569 9,758
    r12_speed_grade        fd68da0 ECO round 3  +10.3  0      +12.0   n/a       0   65,755 9,771
    r12_speed_grade        fd68da0 sign-off (F) +17.6  0      +9.6    n/a       0   65,755 9,771
+   r13_release_1_2        e0270d1 sign-off     +81.7  0      +7.5    n/a       0   65,480 9,746
+   r13_release_1_2        e0270d1 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
+   r13_release_1_2        e0270d1 sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
+   r13_release_1_2        e0270d1 sign-off (F) +17.6  0      +9.6    n/a       0   65,755 9,771
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The

@@ -184,3 +184,56 @@ touched share against the start and the base, floorplan and scan targets,
 clock tree, SLVT share, the shift through all 16 chains, the four-state reset
 check on the routed netlist, and equivalence of the routed netlist with the
 patched RTL.
+
+DRC draws
+=========
+
+The sign-off deck checks 63 of the die's 315 windows per run. A draw's
+windows are cut from the GDS in its first two minutes, before the deck runs,
+so 79 seeds (41 to 98 and 108 to 128) were started on the speed grade's GDS,
+their windows listed with ``checks/drc_windows.py``'s placing, and stopped.
+The draws are not uniform. With the whole run's draw, 80 draws reached 256
+windows, and 59 were never drawn, 51 of them half or more over the SRAMs and
+the rest in the SRAM channels or along the east edge. So seeds alone cannot
+reach every window. The 15 seeds that covered the most windows together were
+then run in full, two at a time with 3 cores each (``DRC_SEEDS_FAST``, which
+``make drc-seeds-fast`` runs one after another). Seed 41 on round 2's GDS was
+stopped when round 3 replaced the GDS, and drawn again on round 3's, and
+seed 41 drew the same windows on both.
+
+Every draw passed, with 12 to 15 stock rules firing and no marker beyond
+them. With the whole run's draw they cover 241 of 315 windows (77%):
+
+.. code-block:: text
+
+   build/signoff/drc_fast_75: 63 windows drawn, 63 distinct, 3 not drawn before
+   build/signoff/drc_fast_116: 63 windows drawn, 63 distinct, 3 not drawn before
+   build/signoff/drc_fast_55: 63 windows drawn, 63 distinct, 2 not drawn before
+   windows covered: 241 of 315 (77 %)
+
+Of the 74 windows left, 56 lie half or more over an SRAM, 11 partly, and 7
+over none (six along the east edge and one in the channel between lane 3's
+and lane 4's window SRAMs). ``checks/drc_undrawn.py`` (``make
+drc-undrawn-fast``) stands in for the sign-off deck there. It clips the GDS
+to those windows with 1 um around each, runs the kit's KLayout deck on the
+clip, and keeps the markers that lie inside the windows and in their own
+wiring (markers inside a cell's layout are those of kit cells or of cells cut
+by the clip). A rule fails unless it also fires in the drawn windows that
+sign-off passed. Its broken case (``make drc-undrawn-selftest``) plants two
+M3 bars 10 nm apart over lane 0's window SRAM, and fails on M3.S.1.
+
+On the 74 windows the check found markers in 4 rules, all of which also fire
+in windows that sign-off passed, and none beyond them. The broken case failed
+as it must.
+
+.. code-block:: text
+
+   INFO windows: 241 drawn by sign-off, 74 of 315 never drawn
+   INFO 3856 markers lie inside the layouts of cells, kit cells or cells cut by the clip
+   INFO M5.S.5: 32 markers in 7 windows, first at window (3, 17), a rule that also fires in windows that sign-off passed
+   PASS undrawn: 74 windows checked, 16898 markers in 4 rules, 0 of them beyond the 16 rules of the drawn windows
+   drc-undrawn-selftest: tests/cases/drc_undrawn_bad failed on rule/M3.S.1,undrawn
+
+The stand-in check does not judge markers inside cell layouts, and it takes
+the drawn windows' rules as those that sign-off counts as stock. Whether
+sign-off would pass these windows is not known, since it never draws them.

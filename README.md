@@ -34,54 +34,61 @@ the ten SRAMs. They sit on the match cells' carry chains in the middle of the
 die, on the window SRAMs' read paths below the north band, and on the
 counters' increment logic near the south band.
 
-**Status: all three revisions are signed off (release 1.1).** The base,
-production and contested-flag revisions passed the whole sign-off with the
-release bars (SIGNOFF PASS) in run r11, from a clean checkout of commit
-f330af8, and the project's own checks passed on each. The production
-revision was made from the routed base database by one ECO round that added
-34 hold buffers (0.05% of the instances). The contested-flag revision was made
-from the routed production database by one functional ECO that added 38
-gates, 10 flip-flops and 12 scan buffers and removed 5 tie cells (65
-instances, 0.10%), and its routed netlist is proved equivalent to the patched
-RTL and, with the flag left out, to the frozen RTL. The netlist of base and
-production is frozen (run r07): the RTL since commit 85b7eb4, the outline
-(die 145.260 x 203.364 um), floorplan, pins, macros and power grid since
-commit 84f6ebc, and the supply feed handed to the chip since commit 201e3f3.
-The DRC deck runs on a sample of the die's 315 windows, so more draws were run
-on each GDS (see the table). Open items and weaknesses of the bench are listed
-in `tb/pending`, and the release notes are below.
+**Status: all four revisions are signed off (release 1.2).** The base,
+production and contested-flag revisions and the speed grade passed the whole
+sign-off with the release bars (SIGNOFF PASS) in run r13, from a clean
+checkout of commit e0270d1, and the project's own checks passed on each. The
+production revision was made from the routed base database by one ECO round
+that added 34 hold buffers (0.05% of the instances). The contested-flag
+revision was made from the routed production database by one functional ECO
+that added 38 gates, 10 flip-flops and 12 scan buffers and removed 5 tie
+cells (65 instances, 0.10%), and its routed netlist is proved equivalent to
+the patched RTL and, with the flag left out, to the frozen RTL. The speed
+grade runs the contested-flag revision at 1.125 GHz. It was made from the
+routed contested-flag database by three ECO rounds that swapped 325 cells to
+SLVT and added 186 hold buffers (511 instances, 0.78%), and its routed
+netlist is proved equivalent to the patched RTL (run r12). The netlist of
+base and production is frozen (run r07): the RTL since commit 85b7eb4, the
+outline (die 145.260 x 203.364 um), floorplan, pins, macros and power grid
+since commit 84f6ebc, and the supply feed handed to the chip since commit
+201e3f3. The DRC deck runs on a sample of the die's 315 windows, so more
+draws were run on each GDS, and the windows that no draw reaches on the
+speed grade were checked by the project's own run of the kit's deck (see the
+table). Open items and weaknesses of the bench are listed in `tb/pending`,
+and the release notes are below.
 
 ## Targets and results
 
-Each figure names its run and that run's commit. r11 is the release run of
-all three revisions from a clean checkout. Figures marked (est.) rest on the
+Each figure names its run and that run's commit. r13 is the release run of
+all four revisions from a clean checkout, which gave the same figures as r11
+for the first three and as r12 for the speed grade. Figures marked (est.) rest on the
 4 mW per SRAM that the specification gives for analysis. The SRAM timing model
 is typical-only, so SRAM-bound paths are estimates too, but the worst setup
-path at SS runs from register to register in all four revisions (r11, r12).
+path at SS runs from register to register in all four revisions (r13).
 The speed grade's SRAM reads are given beside its setup figure, and what they
 would read with an SRAM slowed at SS like its neighbours is in `tb/pending`
 (`sram_ss_estimate`).
 
 | target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns | speed grade, 0.889 ns |
 |---|---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r11 (f330af8) | all pass, r11 (f330af8) | all pass with the patched bench, r11 (f330af8) | all pass with the patched bench, r12 (fd68da0) |
-| throughput | at least 1.0 frame per cycle | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r11 (f330af8) | 1.0, r12 (fd68da0) |
-| latency, input pins to output pins | at most 10 cycles | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r11 (f330af8) | 10, r12 (fd68da0) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r11 (f330af8) | 100%, 99.2%, r12 (fd68da0) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, r11 (f330af8) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r11 (f330af8) | 29 of 30, 20 of 20, r12 (fd68da0) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r13 (e0270d1) | all pass, r13 (e0270d1) | all pass with the patched bench, r13 (e0270d1) | all pass with the patched bench, r13 (e0270d1) |
+| throughput | at least 1.0 frame per cycle | 1.0, r13 (e0270d1) | 1.0, r13 (e0270d1) | 1.0, r13 (e0270d1) | 1.0, r13 (e0270d1) |
+| latency, input pins to output pins | at most 10 cycles | 10, r13 (e0270d1) | 10, r13 (e0270d1) | 10, r13 (e0270d1) | 10, r13 (e0270d1) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r13 (e0270d1) | 100%, 99.2%, r13 (e0270d1) | 100%, 99.2%, r13 (e0270d1) | 100%, 99.2%, r13 (e0270d1) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r13 (e0270d1) | 29 of 30, 20 of 20, r13 (e0270d1) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r13 (e0270d1) | 29 of 30, 20 of 20, r13 (e0270d1) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist | the base's netlist |
 | starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan | the base's floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r11 (f330af8) | unchanged (frozen check), r12 (fd68da0) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, r13 (e0270d1) | unchanged (frozen check), r13 (e0270d1) | unchanged (frozen check), r13 (e0270d1) | unchanged (frozen check), r13 (e0270d1) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement | the base's placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r11 (f330af8) | +42.7 ps, r11 (f330af8) | +42.5 ps, r11 (f330af8) | +17.6 ps, register to register; SRAM reads +56.3 ps (est.), r12 (fd68da0) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r11 (f330af8) | +7.9 ps at FF, r11 (f330af8) | +8.4 ps at FF, r11 (f330af8) | +9.6 ps at FF, r12 (fd68da0) |
-| SLVT share of cells | at most 35% | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 0.5%, r11 own checks (f330af8) | 1.0%, r12 own checks (fd68da0) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r11 (f330af8) | 15.7 ps, 45.8 ps, r12 (fd68da0) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) | pass; DRCWINDOWS |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.53%, VSS 2.59% (est.), r11 (f330af8) | VDD 2.64%, VSS 2.66% (est.), r12 (fd68da0) |
-| power on the workload, TT | recorded | 121.4 mW (est.), r11 (f330af8) | 124.6 mW (est.), r11 (f330af8) | 124.7 mW (est.), r11 (f330af8) | 129.7 mW (est.), r12 (fd68da0) |
-| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,579 for the speed grade), fill and taps aside | | 34 (0.05%) against the base, r11 (f330af8) | 65 (0.10%) against production, r11 (f330af8) | 511 (0.78%) against contested-flag, 609 (0.93%) against the base, r12 (fd68da0) |
-| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS, r11 (f330af8) | SIGNOFF PASS without the release bars, r12 (fd68da0) |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +81.7 ps, r13 (e0270d1) | +42.7 ps, r13 (e0270d1) | +42.5 ps, r13 (e0270d1) | +17.6 ps, register to register; SRAM reads +56.3 ps (est.), r13 (e0270d1) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r13 (e0270d1) | +7.9 ps at FF, r13 (e0270d1) | +8.4 ps at FF, r13 (e0270d1) | +9.6 ps at FF, r13 (e0270d1) |
+| SLVT share of cells | at most 35% | 0.5%, r13 own checks (e0270d1) | 0.5%, r13 own checks (e0270d1) | 0.5%, r13 own checks (e0270d1) | 1.0%, r13 own checks (e0270d1) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r13 (e0270d1) | 15.7 ps, 45.8 ps, r13 (e0270d1) | 15.7 ps, 45.8 ps, r13 (e0270d1) | 15.7 ps, 45.8 ps, r13 (e0270d1) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 169 of 315 windows in 5 draws, r07 (6581542) and seeds 11 to 14 (1a375af) | pass; 166 of 315 windows in 5 draws, r09 (ff67a21) and seeds 21 to 24 (8ac6cb0) | pass; 160 of 315 windows in 5 draws, r10 (384f07b) and seeds 31 to 34 (384f07b) | pass; 241 of 315 windows in 16 draws, r12 (fd68da0) and 15 seeds from 41 to 118 (e0270d1), the other 74 by the kit's deck with no marker beyond those rules, r12 |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r13 (e0270d1) | VDD 2.53%, VSS 2.59% (est.), r13 (e0270d1) | VDD 2.53%, VSS 2.59% (est.), r13 (e0270d1) | VDD 2.64%, VSS 2.66% (est.), r13 (e0270d1) |
+| power on the workload, TT | recorded | 121.4 mW (est.), r13 (e0270d1) | 124.6 mW (est.), r13 (e0270d1) | 124.7 mW (est.), r13 (e0270d1) | 129.7 mW (est.), r13 (e0270d1) |
+| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,579 for the speed grade), fill and taps aside | | 34 (0.05%) against the base, r13 (e0270d1) | 65 (0.10%) against production, r13 (e0270d1) | 511 (0.78%) against contested-flag, 609 (0.93%) against the base, r13 (e0270d1) |
+| whole sign-off with the release bars | SIGNOFF PASS | SIGNOFF PASS, r13 (e0270d1) | SIGNOFF PASS, r13 (e0270d1) | SIGNOFF PASS, r13 (e0270d1) | SIGNOFF PASS, r13 (e0270d1) |
 
 ## What is closed and what is open
 
@@ -98,8 +105,8 @@ Closed:
   and its ECO stage, both equivalence proofs, review rows U1 to U3, and its
   sign-off (r10, r11)
 - the speed grade at 0.889 ns: three ECO rounds of threshold swaps and hold
-  buffers planned from the timing survey, review rows V1 to V7, and its
-  sign-off (r12)
+  buffers planned from the timing survey, review rows V1 to V7, its sign-off
+  (r12) and release 1.2 (r13)
 - scan shift through all 16 chains and the four-state reset check on every
   routed netlist
 
@@ -114,8 +121,12 @@ Open:
 - The speed grade's SRAM reads would miss by about 22 ps if the SRAM slowed
   at SS like the cells on its paths. The SRAM has a typical view only, and
   the estimate is in `tb/pending` (`sram_ss_estimate`).
-- The DRC deck has seen about half of the die's windows (table above), so
-  markers in the other windows are not known.
+- The sign-off DRC deck draws its windows by their content and never reaches
+  those over the SRAMs. On the speed grade, 16 draws checked 241 of the 315
+  windows, and the project's own run of the kit's deck stands in for the
+  other 74 (no marker beyond the rules of the drawn windows, run r12). Base, production and contested-flag have
+  169, 166 and 160 windows checked, and markers in their other windows are not
+  known.
 - The drop analysis holds for bumps at the listed sites only (integration
   notes, Power).
 
@@ -136,6 +147,7 @@ Open:
 | `make fast`, `make fast-views`, `make fast-survey` | the speed grade: ECO rounds on a copy of the routed contested-flag database, its hand-off views in `build/fast/views`, and the timing survey of each round at 0.889 ns (failing endpoints by class, histogram, worst paths) |
 | `make fast-own` | the own checks of the speed grade, with its touched count against the contested-flag database and the base (`make check-touched-fast`, `make check-touched-fast-base`) and the equivalence proof (`make equiv-fast`) |
 | `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested`, `make drc-seeds-fast` | more draws of the sign-off DRC windows on a revision's GDS, and the windows covered |
+| `make drc-undrawn-fast`, `make drc-undrawn-selftest` | the kit's DRC deck on the speed grade's windows that no sign-off draw reached, judged against the rules of the drawn windows, and its broken case |
 | `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
@@ -143,6 +155,25 @@ needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
+
+## Release 1.2
+
+Release 1.2 is commit e0270d1. It adds the speed grade at 1.125 GHz (0.889 ns)
+to release 1.1, which it contains unchanged: `make` still rebuilds the base,
+production and contested-flag databases byte for byte. The speed grade is
+made by the ECO rounds of `flow/eco_fast.tcl` on a copy of the routed
+contested-flag database, planned from the timing survey of
+`flow/timing_survey.tcl`, and is judged by `signoff/kerria_icu_fast.toml`.
+`make fast-views` builds its hand-off views into `build/fast/views`; no built
+file is committed. The integration notes give what changes for the chip at
+this grade: port budgets, the AXI clock, power and drop.
+
+Its release run (r13): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit e0270d1 gave SIGNOFF PASS on all four revisions and passed
+the project's own checks on each, in 114 minutes on 8 jobs. Commits after
+e0270d1 add DRC draws on the speed grade's GDS and the check of the windows
+that no draw reaches, and record these results. They change no design file,
+configuration or flow step.
 
 ## Release 1.1
 
