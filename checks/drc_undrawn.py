@@ -11,7 +11,7 @@ import xml.etree.ElementTree as ElementTree
 
 import klayout.db as db
 
-from drc_windows import window_of
+from drc_windows import drawn_windows
 from floorplan_check import Checker, run_check
 
 NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
@@ -20,11 +20,7 @@ NUMBER = re.compile(r"-?\d+(?:\.\d+)?")
 def drawn_places(runs, columns, rows, width, height):
     places = set()
     for run in runs:
-        paths = sorted(os.path.join(run, "drc", name) for name in os.listdir(os.path.join(run, "drc"))
-                       if re.fullmatch(r"window\d+\.gds", name))
-        if not paths:
-            raise ValueError(f"{run} holds no drc window layouts")
-        places |= {window_of(path, columns, rows, width, height) for path in paths}
+        places |= drawn_windows(run, columns, rows, width, height)[1]
     return places
 
 

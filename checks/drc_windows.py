@@ -34,6 +34,14 @@ def window_of(path, columns, rows, width, height):
     return (min(columns - 1, int(centre_x / (width / columns))), min(rows - 1, int(centre_y / (height / rows))))
 
 
+def drawn_windows(run, columns, rows, width, height):
+    """Number of window layouts in a sign-off run's drc folder, and their grid places"""
+    paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
+    if not paths:
+        raise ValueError(f"{run} holds no drc window layouts")
+    return len(paths), {window_of(path, columns, rows, width, height) for path in paths}
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--die", nargs=2, type=float, required=True, metavar=("WIDTH", "HEIGHT"))
@@ -44,13 +52,10 @@ def main():
     columns, rows = math.ceil(args.die[0] / args.window), math.ceil(args.die[1] / args.window)
     seen = set()
     for run in args.runs:
-        paths = sorted(glob.glob(os.path.join(run, "drc", "window*.gds")))
-        if not paths:
-            raise ValueError(f"{run} holds no drc window layouts")
-        places = {window_of(path, columns, rows, *args.die) for path in paths}
+        count, places = drawn_windows(run, columns, rows, *args.die)
         new = places - seen
         seen |= places
-        print(f"{run}: {len(paths)} windows drawn, {len(places)} distinct, {len(new)} not drawn before")
+        print(f"{run}: {count} windows drawn, {len(places)} distinct, {len(new)} not drawn before")
     print(f"windows covered: {len(seen)} of {columns * rows} ({100 * len(seen) / (columns * rows):.0f} %)")
     return 0
 

@@ -49,9 +49,10 @@ signoff-own:
 DRC_SEEDS_BASE := 11 12 13 14
 DRC_SEEDS_ECO := 21 22 23 24
 DRC_SEEDS_CONTESTED := 31 32 33 34
-# Chosen from 78 draws whose windows were listed first (run r12), to reach the most windows
+# Chosen from 79 draws whose windows were listed first (run r12), to reach the most windows
 DRC_SEEDS_FAST := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55
-DRC_WINDOWS = python3 checks/drc_windows.py --die $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
+FROZEN_DIE = $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
+DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
 
 .PHONY: drc-seeds drc-seeds-eco drc-seeds-contested drc-seeds-fast
 
@@ -79,8 +80,7 @@ drc-seeds-fast:
 
 # The kit's deck on the windows that no draw reached, as a stand-in for the sign-off DRC there.
 # A rule that fires there fails unless it also fires in the drawn windows that sign-off passed.
-DRC_UNDRAWN = python3 checks/drc_undrawn.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc \
-	--die $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
+DRC_UNDRAWN = python3 checks/drc_undrawn.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die $(FROZEN_DIE)
 DRC_FAST_RUNS = $(BUILD)/signoff/$(TOP)_fast $(foreach seed,$(DRC_SEEDS_FAST),$(BUILD)/signoff/drc_fast_$(seed))
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 
