@@ -27,7 +27,7 @@ CONTESTED_SYNTH_DIR := $(CONTESTED_DIR)/synth
 CONTESTED_SYNTH := $(CONTESTED_SYNTH_DIR)/$(TOP).v
 
 STAMP_VARS_contested_synth := TOP LANES PERIOD_PS
-$(eval $(call content_stamp,contested_synth,$(CONTESTED_RTL) tools/synth.tcl $(sort $(wildcard constraints/*.sdc))))
+$(eval $(call content_stamp,contested_synth,$(CONTESTED_RTL) tools/synth.tcl $(LAYOUT_SDC_SET)))
 $(BUILD)/stamp/contested_synth.sum: $(CONTESTED_SOURCE)/patched
 
 $(CONTESTED_SYNTH): private SYNTH_DIR := $(CONTESTED_SYNTH_DIR)

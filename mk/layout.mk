@@ -34,7 +34,7 @@ $(eval $(call layout_stage,pdn,flow/pdn.tcl))
 
 STAMP_VARS_place := PLATFORM_DIR THREADS PERIOD_PS
 $(eval $(call content_stamp,place,$(LAYOUT_DIR)/pdn.odb $(LAYOUT_SHARED) flow/place.tcl flow/scan_stitch.tcl \
-	$(PNR_PLACE_HOOK) $(sort $(wildcard constraints/*.sdc))))
+	$(PNR_PLACE_HOOK) $(LAYOUT_SDC_SET)))
 $(BUILD)/stamp/place.sum: $(LAYOUT_DIR)/pdn.odb
 $(eval $(call layout_stage,place,flow/place.tcl))
 

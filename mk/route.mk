@@ -2,7 +2,7 @@
 
 .PHONY: cts groute route finish views check-backend check-backend-selftest
 
-BACKEND_SHARED := $(LAYOUT_SHARED) flow/backend.tcl $(PNR_BACKEND_HOOK) $(sort $(wildcard constraints/*.sdc))
+BACKEND_SHARED := $(LAYOUT_SHARED) flow/backend.tcl $(PNR_BACKEND_HOOK) $(LAYOUT_SDC_SET)
 
 STAMP_VARS_cts := PLATFORM_DIR THREADS PERIOD_PS
 $(eval $(call content_stamp,cts,$(LAYOUT_DIR)/place.odb $(BACKEND_SHARED) flow/cts.tcl))
