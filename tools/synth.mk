@@ -5,7 +5,7 @@ SYNTH_RTL := $(sort $(wildcard rtl/*_pkg.sv)) $(sort $(filter-out %_pkg.sv,$(wil
 SYNTH_SDC := constraints/$(TOP).sdc
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
-SYNTH_INPUTS := tools/synth.tcl $(SYNTH_RTL) $(sort $(wildcard constraints/*.sdc))
+SYNTH_INPUTS := tools/synth.tcl $(SYNTH_RTL) $(LAYOUT_SDC_SET)
 
 # The run record makes the exit code tell how the run ended; only "pass" is taken.
 SYNTH_COMMAND = gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
