@@ -18,9 +18,10 @@ all: place
 
 include mk/common.mk
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(filter-out mk/common.mk mk/eco.mk mk/contested.mk mk/fast.mk,$(wildcard mk/*.mk)))
+include $(sort $(filter-out mk/common.mk mk/eco.mk mk/contested.mk mk/fast.mk mk/model.mk,$(wildcard mk/*.mk)))
 # The production revision builds on the base revision's rules, the contested-flag revision on both,
 # and the speed grade on all three.
 include mk/eco.mk
 include mk/contested.mk
 include mk/fast.mk
+include mk/model.mk

@@ -434,8 +434,9 @@ Timing
 
 Setup is signed off at SS, 0.63 V, 100 C, and hold at SS and FF, with 30 ps
 setup and 8 ps hold uncertainty (50 ps and 28 ps between the two clocks, with
-the pin skew allowance) and 5% OCV. The SRAM model is typical-only, so its arcs
-carry a 10% derate and the SRAM-bound figures below are estimates. SLVT cells
+the pin skew allowance) and 5% OCV. The SRAM has a typical Liberty view only,
+so its arcs and check values follow the SRAM corner model below, which scales
+them at each corner as the kit's cells on its paths scale. SLVT cells
 are at most 35% of all cells, in both revisions. LVT is unrestricted.
 
 One set of constraints serves both revisions, with the period as a variable
@@ -465,19 +466,77 @@ The selection stage sets the clock. Our early estimate puts SA at about
 955 ps at SS with uncertainty, OCV and scan, which meets 0.980 ns but not
 0.941 ns. If the SA/SB split cannot close at 0.941 ns, selection takes the AR
 edge and arbitration drives the pT SRAM address directly, which we estimate at
-about 730 ps including hold buffers. The SRAM-bound stages are estimates from
-the typical-only model (access 218 ps, input setup 50 ps, both derated by 10%):
+about 730 ps including hold buffers. The SRAM-bound stages at SS follow the
+SRAM corner model (access 218 ps and input setup 50 ps in the typical view,
+both scaled by 1.466 at SS, to about 320 ps and 73 ps):
 
-.. table:: SRAM-bound stages at 0.941 ns (estimates)
+.. table:: SRAM-bound stages at 0.941 ns, at SS under the SRAM corner model
 
    ==== ============================================================ =======================
    edge path                                                         left for logic and wire
    ==== ============================================================ =======================
-   2    IN register to window SRAM address (setup 55 ps)             about 800 ps
-   3    window SRAM output (240 ps) to WIN register                  about 640 ps
-   9    AR register to pT SRAM address (setup 55 ps)                 about 800 ps
-   10   pT SRAM output (240 ps) through half and class select to OUT about 640 ps
+   2    IN register to window SRAM address (setup 73 ps)             about 780 ps
+   3    window SRAM output (320 ps) to WIN register                  about 560 ps
+   9    AR register to pT SRAM address (setup 73 ps)                 about 780 ps
+   10   pT SRAM output (320 ps) through half and class select to OUT about 560 ps
    ==== ============================================================ =======================
+
+The figures count the clock as ideal. An SRAM clocked later than the registers
+that capture its output takes that time from edges 3 and 10 and gives it to
+edges 2 and 9.
+
+SRAM corner model
+-----------------
+
+The SRAM macro (``fakeram_256x64``) has a typical Liberty view only, while
+sign-off times SS, TT and FF. Until a characterized slow and fast view exists,
+the constraints scale its arcs and check values at each corner as the kit's
+standard cells on the SRAM's own read and write paths scale.
+
+Method (``flow/sram_model.py``, ``make sram-model``):
+
+1. Paths: the worst path at TT, on extracted wires, to every endpoint that an
+   SRAM clock pin launches (read paths) and to every SRAM input pin (write
+   paths), in the production database of release 1.2. Read paths with no cell
+   between the SRAM and the register are left out, as they hold no stage.
+2. Stages: each cell on those paths, with its arc (input pin to output pin and
+   output edge), its input slew and its load, as the timing report gives them.
+   The SRAM's own arc is not a stage.
+3. Delays: each stage is looked up in the kit's NLDM tables (the
+   ``asap7sc7p5t`` libraries of the cell's threshold flavour) at TT, SS and FF,
+   at the same input slew and load: bilinear in the table, and linear beyond
+   its edge.
+4. Factors: for the read paths and for the write paths, the sum of the
+   stages' SS delays over the sum of their TT delays, and likewise for FF. The
+   SS factor is the larger of the two sets' and the FF factor the smaller.
+   The same sums over the kit's SRAM-threshold twins of the same cells are
+   given as a cross-check: they are not the model's source.
+5. Derates: at each corner, the factor times 1.05 for the late side and 0.95
+   for the early side (the cells' 5% OCV), bounded so that no corner is easier
+   than the 10% a typical-only view carries: cell delay late at least 1.10 and
+   early at most 0.90, and both check values at least 1.10. The timer scales
+   setup check values by the late check derate and hold check values by the
+   early one (``set_timing_derate -cell_check``), so a hold check derate of 1.10
+   or more never eases hold. The early delay derate stays at 0.90 or below at
+   every corner, so no corner's factor eases hold either.
+6. Sign-off times one corner a session and names it (``SIGNOFF_CORNER``). The
+   layout flow times every corner in one session and takes the SS corner's late
+   side with the FF corner's early side, which is never easier than either
+   corner alone.
+
+The committed model (``constraints/sram_model.sdc``) and the tables below are
+generated by ``make sram-model``, which fails if either differs from the
+generator's output. Sign-off reads the model in every mode of every revision;
+the ECO rounds that time under it read it on top of the layout's constraints.
+The base revision's layout stages do not read it: the base database is the
+one released and frozen, and is judged under the model as it stands.
+
+.. include:: sram_model.rst
+
+The model is a proxy. The kit's SRAM-threshold cells slow more at SS (1.50 on
+the write paths) than the cells that the paths use (1.40). If the macro's
+periphery slowed like them, an access at SS would take about 343 ps rather
+than 320 ps. That case is listed in the bench's open items.
 
 Sizes and margins
 =================

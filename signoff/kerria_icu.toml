@@ -28,14 +28,17 @@ role = "typical"
 name = "FF"
 role = "fast"
 
+# Each mode reads the SRAM corner model on top of the constraints: the SRAM arcs and check values
+# scaled as the kit's cells on its paths are at the corner in SIGNOFF_CORNER (specification, SRAM
+# corner model).
 [[mode]]
 name = "func"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "980" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "980" }
 
 [power]

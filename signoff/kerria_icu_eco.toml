@@ -42,14 +42,17 @@ name = "FF"
 role = "fast"
 
 # Both modes at the production period; port budgets are shares of it in the constraints
+# Each mode reads the SRAM corner model on top of the constraints: the SRAM arcs and check values
+# scaled as the kit's cells on its paths are at the corner in SIGNOFF_CORNER (specification, SRAM
+# corner model).
 [[mode]]
 name = "func"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "941" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "941" }
 
 # Power and static drop at the production rate: the workload runs at 0.941 ns

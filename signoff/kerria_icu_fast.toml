@@ -43,14 +43,17 @@ name = "FF"
 role = "fast"
 
 # Both modes at the speed grade's period; port budgets are shares of it in the constraints
+# Each mode reads the SRAM corner model on top of the constraints: the SRAM arcs and check values
+# scaled as the kit's cells on its paths are at the corner in SIGNOFF_CORNER (specification, SRAM
+# corner model).
 [[mode]]
 name = "func"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "889" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kerria_icu.sdc"]
+sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "889" }
 
 # Power and static drop at 0.889 ns, on the patched bench's workload
