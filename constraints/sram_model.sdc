@@ -9,17 +9,18 @@
 # Sign-off times one corner a session and names it in SIGNOFF_CORNER. The layout flow loads
 # every corner at once and takes the slow corner's late side with the fast corner's early one.
 # set_timing_derate -cell_check scales setup check values by -late and hold ones by -early.
+# Each list: delay early, delay late, check early (hold), check late (setup).
 
 set sram_model_corner [expr {[info exists ::SIGNOFF_CORNER] ? $::SIGNOFF_CORNER : "flow"}]
 switch -- $sram_model_corner {
-    SS { set sram_model {0.900 1.466 1.466} }
-    TT { set sram_model {0.900 1.100 1.100} }
-    FF { set sram_model {0.715 1.100 1.100} }
-    default { set sram_model {0.715 1.466 1.466} }
+    SS { set sram_model {0.900 1.466 1.466 1.466} }
+    TT { set sram_model {0.900 1.100 1.100 1.100} }
+    FF { set sram_model {0.715 1.100 1.100 1.100} }
+    default { set sram_model {0.715 1.466 1.100 1.466} }
 }
-lassign $sram_model sram_delay_early sram_delay_late sram_check
+lassign $sram_model sram_delay_early sram_delay_late sram_check_early sram_check_late
 set sram_cells [get_lib_cells */fakeram_256x64]
 set_timing_derate -early $sram_delay_early -cell_delay $sram_cells
 set_timing_derate -late $sram_delay_late -cell_delay $sram_cells
-set_timing_derate -early $sram_check -cell_check $sram_cells
-set_timing_derate -late $sram_check -cell_check $sram_cells
+set_timing_derate -early $sram_check_early -cell_check $sram_cells
+set_timing_derate -late $sram_check_late -cell_check $sram_cells
