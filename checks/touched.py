@@ -13,6 +13,7 @@ FLAVOUR = re.compile(r"_ASAP7_75t_(L|R|SL)$")
 
 
 def logic_instances(path):
+    """Instances less fill and taps, and the net of each of their pins"""
     design = read_def(path)
     instances = {name: place for name, place in design["components"].items() if not PHYSICAL.match(place[0])}
     if not instances:
@@ -20,11 +21,25 @@ def logic_instances(path):
     unplaced = [name for name, place in instances.items() if place[1] is None]
     if unplaced:
         raise ValueError(f"{path} has {len(unplaced)} unplaced instances, such as {unplaced[0]}")
-    return instances
+    pins = {key: net for key, net in design["nets"].items() if key[0] in instances}
+    return instances, pins
+
+
+def reconnected(base_pins, eco_pins):
+    """Instances with a pin moved onto another net that the base already had, such as a clock
+    buffer re-tapped higher up its tree. A pin moved onto a new net, behind an added buffer,
+    is not counted: the buffer is."""
+    base_nets = set(base_pins.values())
+    names = set()
+    for key, net in eco_pins.items():
+        if key in base_pins and base_pins[key] != net and net in base_nets:
+            names.add(key[0])
+    return names
 
 
 def kind_of_change(before, after):
-    """added, removed, swapped (threshold flavour), resized (drive or function), moved, or None"""
+    """added, removed, swapped (threshold flavour), resized (drive or function), moved, or None;
+    reconnection is judged apart"""
     if before is None:
         return "added"
     if after is None:
@@ -47,14 +62,17 @@ def main():
     parser.add_argument("--list", help="file for one line per touched instance")
     args = parser.parse_args()
 
-    base = logic_instances(args.base)
-    eco = logic_instances(args.eco)
+    base, base_pins = logic_instances(args.base)
+    eco, eco_pins = logic_instances(args.eco)
     check = Checker()
+    moved_pins = reconnected(base_pins, eco_pins)
 
-    counts = {kind: 0 for kind in ("added", "removed", "resized", "swapped", "moved")}
+    counts = {kind: 0 for kind in ("added", "removed", "resized", "swapped", "moved", "reconnected")}
     touched = []
     for name in sorted(set(base) | set(eco)):
         kind = kind_of_change(base.get(name), eco.get(name))
+        if kind is None and name in moved_pins:
+            kind = "reconnected"
         if kind:
             counts[kind] += 1
             touched.append((name, kind, (base.get(name) or eco.get(name))[0], (eco.get(name) or base.get(name))[0]))

@@ -38,4 +38,10 @@ COMPONENTS 26 ;
 END COMPONENTS
 PINS 0 ;
 END PINS
+NETS 3 ;
+    - n_root ( flop_0 QN ) ( gate_3 A ) + USE SIGNAL ;
+    - n_leaf ( gate_3 Y ) ( gate_4 A ) ( gate_5 A ) + USE SIGNAL
+      + ROUTED M2 ( 5300 1100 ) ( 5500 * ) ;
+    - n_other ( flop_1 QN ) ( gate_6 A ) + USE SIGNAL ;
+END NETS
 END DESIGN

@@ -39,4 +39,11 @@ COMPONENTS 27 ;
 END COMPONENTS
 PINS 0 ;
 END PINS
+NETS 4 ;
+    - n_root ( flop_0 QN ) ( gate_3 A ) ( gate_4 A ) + USE SIGNAL ;
+    - n_leaf ( gate_3 Y ) ( hold_buffer_0 A ) + USE SIGNAL
+      + ROUTED M2 ( 5300 1100 ) ( 5500 * ) ;
+    - hold_net ( hold_buffer_0 Y ) ( gate_5 A ) + USE SIGNAL ;
+    - n_other ( flop_1 QN ) ( gate_6 A ) + USE SIGNAL ;
+END NETS
 END DESIGN
