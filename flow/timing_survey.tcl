@@ -1,14 +1,17 @@
-# Timing survey of a routed database at PERIOD: failing endpoints by class, histogram, worst paths
+# Timing survey of a routed database at PERIOD, under the SRAM corner model: failing endpoints by
+# class, histogram, worst paths, and the SRAM clock pins against the registers on their paths
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/sram_clock.tcl
 set round_in $env(ECO_IN)
 set reports $layout_dir/reports
 file mkdir $reports
 
 open_eco_database $round_in/final.odb
+read_sram_model
 time_on_extracted_wires $reports/survey.spef
 
 # Class of a path from its ends. SRAM and port paths come first, since they rest on the
@@ -129,6 +132,8 @@ foreach path [lrange $near_paths 0 11] {
   report_checks -path_delay max -corner ss -to [get_property $path endpoint] \
     -fields {slew capacitance fanout} -digits 1 >> $reports/survey_worst.rpt
 }
+
+write_sram_clock_report $reports/survey_sram_clock.txt
 
 set out [open $reports/survey_summary.txt w]
 foreach {name value} [concat [list period_ps $PERIOD] [timing_figures] \

@@ -37,8 +37,66 @@ $(ECO_DIR)/round1/final.odb: $(BUILD)/stamp/eco_round1.sum
 	cp $(ECO_DIR)/round0/scan_chains.txt $(@D)/
 	$(call merge_gds,$(@D))
 
+# Rounds under the SRAM corner model (specification, SRAM corner model), for production and the
+# speed grade alike. Targets are slacks in the flow's extracted timing, in ps: setup at SS, the
+# SRAM read paths' setup that the clock lever aims at, and hold at every corner.
+ECO_MODEL_SHARED := $(BACKEND_SHARED) flow/eco_common.tcl flow/sram_clock.tcl $(SRAM_MODEL_SDC)
+
+# $(call timing_survey,DIR,ROUND,PERIOD_PS,GOAL): the timing survey of a round's database under
+# the model, the evidence that the next round is planned from: failing endpoints by class, slack
+# histogram, worst paths stage by stage, and the SRAM clock pins against their registers
+define timing_survey
+$(1)/survey_$(2)/reports/survey_summary.txt: $(1)/$(2)/final.odb flow/timing_survey.tcl $(ECO_MODEL_SHARED)
+	@rm -rf $(1)/survey_$(2)
+	@mkdir -p $(1)/survey_$(2)/logs
+	$(ECO_ENV) PERIOD=$(3) SRAM_MODEL_SDC=$(SRAM_MODEL_SDC) LAYOUT_DIR=$(1)/survey_$(2) ECO_IN=$(1)/$(2) \
+	  $(PNR) $(PNR_LOG) $(1)/survey_$(2)/logs/survey.log flow/timing_survey.tcl > /dev/null \
+	  || { tail -n 20 $(1)/survey_$(2)/logs/survey.log; exit 1; }
+	@cat $(1)/survey_$(2)/reports/survey_classes.txt $(1)/survey_$(2)/reports/survey_sram_clock.txt
+
+$(4): $(1)/survey_$(2)/reports/survey_summary.txt
+endef
+
+# $(call timing_round,STAMP,DIR,ROUND,PREVIOUS,PERIOD_PS): clock lever, threshold swaps and hold
+# buffers (flow/eco_timing.tcl) on a copy of the previous round, with the targets
+# STAMP_SETUP_TARGET, STAMP_CLOCK_TARGET, STAMP_CLOCK_LEVELS, STAMP_HOLD_TARGET and STAMP_STAGES
+define timing_round
+STAMP_VARS_$(1) := PLATFORM_DIR $(1)_SETUP_TARGET $(1)_CLOCK_TARGET $(1)_CLOCK_LEVELS $(1)_HOLD_TARGET $(1)_STAGES
+$(1)_PERIOD_PS := $(5)
+STAMP_VARS_$(1) += $(1)_PERIOD_PS
+$$(eval $$(call content_stamp,$(1),$(2)/$(4)/final.odb $(ECO_MODEL_SHARED) flow/eco_timing.tcl))
+$(BUILD)/stamp/$(1).sum: $(2)/$(4)/final.odb
+
+$(2)/$(3)/final.odb: $(BUILD)/stamp/$(1).sum
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)/logs
+	$(ECO_ENV) PERIOD=$(5) SRAM_MODEL_SDC=$(SRAM_MODEL_SDC) ECO_SETUP_TARGET=$$($(1)_SETUP_TARGET) \
+	  ECO_CLOCK_TARGET=$$($(1)_CLOCK_TARGET) ECO_CLOCK_LEVELS=$$($(1)_CLOCK_LEVELS) \
+	  ECO_HOLD_TARGET=$$($(1)_HOLD_TARGET) ECO_STAGES_PER_PATH=$$($(1)_STAGES) \
+	  LAYOUT_DIR=$$(@D) ECO_IN=$(2)/$(4) $(PNR) $(PNR_LOG) $$(@D)/logs/eco.log flow/eco_timing.tcl \
+	  > /dev/null || { tail -n 20 $$(@D)/logs/eco.log; exit 1; }
+	cp $(2)/$(4)/scan_chains.txt $$(@D)/
+	$$(call merge_gds,$$(@D))
+
+$(2)/$(3)/final.gds: $(2)/$(3)/final.odb
+endef
+
+.PHONY: eco-survey
+
+# Round 1, the production database of release 1.2, under the model
+$(eval $(call timing_survey,$(ECO_DIR),round1,$(ECO_PERIOD_PS),eco-survey))
+
+# Round 2: see runs/r14.
+eco_round2_SETUP_TARGET := 10
+eco_round2_CLOCK_TARGET := 20
+eco_round2_CLOCK_LEVELS := 3
+eco_round2_HOLD_TARGET := 12
+eco_round2_STAGES := 3
+$(eval $(call timing_round,eco_round2,$(ECO_DIR),round2,round1,$(ECO_PERIOD_PS)))
+$(eval $(call timing_survey,$(ECO_DIR),round2,$(ECO_PERIOD_PS),eco-survey))
+
 # The production database is the last round's.
-ECO_LAST_ROUND := round1
+ECO_LAST_ROUND := round2
 
 $(ECO_FINAL)/final.odb: $(ECO_DIR)/$(ECO_LAST_ROUND)/final.odb
 	$(call copy_round,$(ECO_DIR)/$(ECO_LAST_ROUND),$(@D))

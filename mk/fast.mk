@@ -13,79 +13,20 @@ FAST_VIEWS_DIR := $(FAST_DIR)/views
 $(FAST_DIR)/round0/final.odb: $(CONTESTED_LAYOUT)/final.odb $(CONTESTED_LAYOUT)/final.gds
 	$(call copy_round,$(CONTESTED_LAYOUT),$(@D))
 
-FAST_ENV = PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) PERIOD=$(FAST_PERIOD_PS) \
-	SIGNOFF_MODE=impl BACKEND_HOOK=$(PNR_BACKEND_HOOK)
+# Rounds under the SRAM corner model, with the clock lever, swaps and hold buffers of
+# flow/eco_timing.tcl, each planned from the survey of the round before it (run r15)
+$(eval $(call timing_survey,$(FAST_DIR),round0,$(FAST_PERIOD_PS),fast-survey))
 
-# $(call fast_survey,ROUND): the timing survey of a round's database at the new period, the
-# evidence that the next round is planned from: failing endpoints by class, slack histogram,
-# worst paths stage by stage
-define fast_survey
-$(FAST_DIR)/survey_$(1)/reports/survey_summary.txt: $(FAST_DIR)/$(1)/final.odb flow/timing_survey.tcl $(BACKEND_SHARED) flow/eco_common.tcl
-	@rm -rf $(FAST_DIR)/survey_$(1)
-	@mkdir -p $(FAST_DIR)/survey_$(1)/logs
-	$(FAST_ENV) LAYOUT_DIR=$(FAST_DIR)/survey_$(1) ECO_IN=$(FAST_DIR)/$(1) \
-	  $(PNR) $(PNR_LOG) $(FAST_DIR)/survey_$(1)/logs/survey.log flow/timing_survey.tcl > /dev/null \
-	  || { tail -n 20 $(FAST_DIR)/survey_$(1)/logs/survey.log; exit 1; }
-	@cat $(FAST_DIR)/survey_$(1)/reports/survey_classes.txt
-
-fast-survey: $(FAST_DIR)/survey_$(1)/reports/survey_summary.txt
-endef
-
-# $(call fast_round,ROUND,PREVIOUS): swaps and hold buffers on a copy of the previous round.
-# Targets are slacks in the flow's extracted timing, in ps: setup at SS for all paths and for
-# those that start or end at an SRAM, and hold at every corner.
-define fast_round
-STAMP_VARS_fast_$(1) := PLATFORM_DIR FAST_PERIOD_PS FAST_SETUP_TARGET_$(1) FAST_SRAM_SETUP_TARGET_$(1) \
-	FAST_HOLD_TARGET_$(1) FAST_STAGES_$(1)
-$$(eval $$(call content_stamp,fast_$(1),$(FAST_DIR)/$(2)/final.odb $(BACKEND_SHARED) flow/eco_common.tcl flow/eco_fast.tcl))
-$(BUILD)/stamp/fast_$(1).sum: $(FAST_DIR)/$(2)/final.odb
-
-$(FAST_DIR)/$(1)/final.odb: $(BUILD)/stamp/fast_$(1).sum
-	@rm -rf $$(@D)
-	@mkdir -p $$(@D)/logs
-	$(FAST_ENV) FAST_SETUP_TARGET=$$(FAST_SETUP_TARGET_$(1)) FAST_SRAM_SETUP_TARGET=$$(FAST_SRAM_SETUP_TARGET_$(1)) \
-	  FAST_HOLD_TARGET=$$(FAST_HOLD_TARGET_$(1)) FAST_STAGES_PER_PATH=$$(FAST_STAGES_$(1)) \
-	  LAYOUT_DIR=$$(@D) ECO_IN=$(FAST_DIR)/$(2) $(PNR) $(PNR_LOG) $$(@D)/logs/eco.log flow/eco_fast.tcl \
-	  > /dev/null || { tail -n 20 $$(@D)/logs/eco.log; exit 1; }
-	cp $(FAST_DIR)/$(2)/scan_chains.txt $$(@D)/
-	$$(call merge_gds,$$(@D))
-
-$(FAST_DIR)/$(1)/final.gds: $(FAST_DIR)/$(1)/final.odb
-endef
-
-# Round 1 (run r12): the late paths were logic on LVT cells. The flow read setup 10 ps worse
-# than sign-off at the start, and the target keeps that much.
-FAST_SETUP_TARGET_round1 := 10
-FAST_SRAM_SETUP_TARGET_round1 := 10
-FAST_HOLD_TARGET_round1 := 10
-FAST_STAGES_round1 := 3
-$(eval $(call fast_round,round1,round0))
-
-# Round 2 (run r12): the SRAM read paths were then the worst in sign-off. Their access arc comes
-# from the typical view (240 ps at SS with its 10% derate), so they get another 10% of it, 24 ps.
-FAST_SETUP_TARGET_round2 := 10
-FAST_SRAM_SETUP_TARGET_round2 := 34
-FAST_HOLD_TARGET_round2 := 10
-FAST_STAGES_round2 := 3
-$(eval $(call fast_round,round2,round1))
-
-# Round 3 (run r12), two causes. If the SRAM's access slowed from TT to SS as the cells on its
-# paths do (1.39, and 1.46 with OCV), it would take 218 ps x 1.46 = 318 ps, 78 ps more than the
-# typical view with its 10% derate, so SRAM paths aim at 80 ps. And sign-off read hold at FF
-# 1.7 ps below the flow (+8.4 against +10.1 ps), so hold aims at 12 ps.
-FAST_SETUP_TARGET_round3 := 10
-FAST_SRAM_SETUP_TARGET_round3 := 80
-FAST_HOLD_TARGET_round3 := 12
-FAST_STAGES_round3 := 3
-$(eval $(call fast_round,round3,round2))
-
-$(eval $(call fast_survey,round0))
-$(eval $(call fast_survey,round1))
-$(eval $(call fast_survey,round2))
-$(eval $(call fast_survey,round3))
+fast_round1_SETUP_TARGET := 10
+fast_round1_CLOCK_TARGET := 20
+fast_round1_CLOCK_LEVELS := 1
+fast_round1_HOLD_TARGET := 12
+fast_round1_STAGES := 3
+$(eval $(call timing_round,fast_round1,$(FAST_DIR),round1,round0,$(FAST_PERIOD_PS)))
+$(eval $(call timing_survey,$(FAST_DIR),round1,$(FAST_PERIOD_PS),fast-survey))
 
 # The speed grade's database is the last round's.
-FAST_LAST_ROUND := round3
+FAST_LAST_ROUND := round1
 
 $(FAST_FINAL)/final.odb: $(FAST_DIR)/$(FAST_LAST_ROUND)/final.odb
 	$(call copy_round,$(FAST_DIR)/$(FAST_LAST_ROUND),$(@D))

@@ -45,52 +45,46 @@ signoff-own:
 	exit $$status
 
 # More draws of the DRC windows on a revision's GDS, each in a run of its own, and the windows
-# that the draws covered together with the revision's whole run
-DRC_SEEDS_BASE := 11 12 13 14
-DRC_SEEDS_ECO := 21 22 23 24
-DRC_SEEDS_CONTESTED := 31 32 33 34
-# Chosen from 79 draws whose windows were listed first (run r12), to reach the most windows
-DRC_SEEDS_FAST := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55
+# that the draws covered together with the revision's whole run. The seeds were chosen from 79
+# draws on the speed grade's GDS whose windows were listed first (run r12), to reach the most
+# windows; every revision takes the same list.
+DRC_SEEDS := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55
 FROZEN_DIE = $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
 DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
-
-.PHONY: drc-seeds drc-seeds-eco drc-seeds-contested drc-seeds-fast
-
-# $(call drc_draws,CONFIG NAME,SEEDS,FOLDER PREFIX)
-define drc_draws
-	@status=0; \
-	for seed in $(2); do \
-	  signoff run signoff/$(1).toml --only drc --seed $$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(3)_$$seed || status=1; \
-	done; \
-	$(DRC_WINDOWS) $(BUILD)/signoff/$(1) $(foreach seed,$(2),$(BUILD)/signoff/$(3)_$(seed)) || status=1; \
-	exit $$status
-endef
-
-drc-seeds:
-	$(call drc_draws,$(TOP),$(DRC_SEEDS_BASE),drc_base)
-
-drc-seeds-eco:
-	$(call drc_draws,$(TOP)_eco,$(DRC_SEEDS_ECO),drc_eco)
-
-drc-seeds-contested:
-	$(call drc_draws,$(TOP)_contested,$(DRC_SEEDS_CONTESTED),drc_contested)
-
-drc-seeds-fast:
-	$(call drc_draws,$(TOP)_fast,$(DRC_SEEDS_FAST),drc_fast)
 
 # The kit's deck on the windows that no draw reached, as a stand-in for the sign-off DRC there.
 # A rule that fires there fails unless it also fires in the drawn windows that sign-off passed.
 DRC_UNDRAWN = python3 checks/drc_undrawn.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die $(FROZEN_DIE)
-DRC_FAST_RUNS = $(BUILD)/signoff/$(TOP)_fast $(foreach seed,$(DRC_SEEDS_FAST),$(BUILD)/signoff/drc_fast_$(seed))
+
+# $(call drc_every_window,SUFFIX,CONFIG NAME,FOLDER PREFIX,GDS): drc-seeds-SUFFIX draws the seeds,
+# drc-undrawn-SUFFIX checks the windows that neither they nor the whole run reached
+define drc_every_window
+.PHONY: drc-seeds$(1) drc-undrawn$(1)
+DRC_RUNS$(1) = $(BUILD)/signoff/$(2) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(3)_$(seed))
+
+drc-seeds$(1):
+	@status=0; \
+	for seed in $(DRC_SEEDS); do \
+	  signoff run signoff/$(2).toml --only drc --seed $$$$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(3)_$$$$seed || status=1; \
+	done; \
+	$(DRC_WINDOWS) $$(DRC_RUNS$(1)) || status=1; \
+	exit $$$$status
+
+drc-undrawn$(1):
+	$(DRC_UNDRAWN) --gds $(4) --out $(BUILD)/drc_undrawn$(subst -,_,$(1)) $$(DRC_RUNS$(1))
+endef
+
+$(eval $(call drc_every_window,,$(TOP),drc_base,$(LAYOUT_DIR)/final.gds))
+$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$(ECO_FINAL)/final.gds))
+$(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$(CONTESTED_LAYOUT)/final.gds))
+$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$(FAST_FINAL)/final.gds))
+
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 
-.PHONY: drc-undrawn-fast drc-undrawn-selftest
-
-drc-undrawn-fast:
-	$(DRC_UNDRAWN) --gds $(FAST_FINAL)/final.gds --out $(BUILD)/drc_undrawn_fast $(DRC_FAST_RUNS)
+.PHONY: drc-undrawn-selftest
 
 drc-undrawn-selftest:
 	@mkdir -p $(BUILD)/selftest
 	python3 $(DRC_UNDRAWN_BAD)/plant.py $(FAST_FINAL)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
 	$(call expect_faults,$(DRC_UNDRAWN_BAD),$(DRC_UNDRAWN) --gds $(BUILD)/selftest/drc_undrawn_bad.gds \
-	  --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_FAST_RUNS))
+	  --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS-fast))

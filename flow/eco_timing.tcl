@@ -1,25 +1,58 @@
-# Speed-grade ECO round: threshold swaps on late paths, delay buffers where hold eroded
+# Timing ECO round under the SRAM corner model: clock lever, threshold swaps, hold buffers
 
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/backend.tcl
 source [file dirname [info script]]/eco_common.tcl
+source [file dirname [info script]]/sram_clock.tcl
 set round_in $env(ECO_IN)
-set setup_target $env(FAST_SETUP_TARGET)
-set sram_setup_target $env(FAST_SRAM_SETUP_TARGET)
-set hold_target $env(FAST_HOLD_TARGET)
-set stages_per_path $env(FAST_STAGES_PER_PATH)
+set setup_target $env(ECO_SETUP_TARGET)
+set clock_target $env(ECO_CLOCK_TARGET)
+set clock_levels $env(ECO_CLOCK_LEVELS)
+set hold_target $env(ECO_HOLD_TARGET)
+set stages_per_path $env(ECO_STAGES_PER_PATH)
 set reports $layout_dir/reports
 file mkdir $reports
 
 open_eco_database $round_in/final.odb
+read_sram_model
 set block [ord::get_db_block]
 
 time_on_extracted_wires $reports/before.spef
 set before [timing_figures]
 puts "eco before: $before"
+write_sram_clock_report $reports/sram_clock_before.txt
 
-# SLVT twin of an LVT cell, or "" if none
+# Routing of the nets whose pins changed since the incremental global route started, with
+# every placed cell locked
+proc route_changes {tag} {
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $::reports/eco_route_drc_$tag.rpt -verbose 1
+  return [detailed_route_num_drvs]
+}
+
+remove_fillers
+set held [lock_placed_cells]
+route_globally $reports/eco_congestion_before.rpt
+
+# Clock lever
+# The SRAM branches' nets are routed again and extracted before the swaps are chosen.
+set violations 0
+global_route -start_incremental
+set moves [retap_sram_clocks $clock_target $clock_levels $reports/eco_clock_moves.txt]
+puts "eco: [llength $moves] SRAM clock buffers re-tapped"
+if {[llength $moves] > 0} {
+  incr violations [route_changes clock]
+  time_on_extracted_wires $reports/after_clock.spef
+  puts "eco after the clock lever: [timing_figures]"
+} else {
+  global_route -end_incremental
+}
+write_sram_clock_report $reports/sram_clock_after.txt
+
+# Threshold swaps
 proc slvt_twin {inst} {
   set name [[$inst getMaster] getName]
   if {![regsub {_ASAP7_75t_L$} $name _ASAP7_75t_SL twin]} {
@@ -31,26 +64,9 @@ proc slvt_twin {inst} {
   return $twin
 }
 
-# Paths that start or end at an SRAM rest on its typical-only model and get their own target.
-proc touches_sram {path} {
-  foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
-    if {![get_property $pin is_port]
-        && [get_property [get_cells -of_objects $pin] ref_name] eq $::sram_master} {
-      return 1
-    }
-  }
-  return 0
-}
-
-proc late_paths {target sram_target} {
-  set paths {}
-  foreach path [find_timing_paths -path_delay max -corner ss -slack_max [expr {max($target, $sram_target)}] \
-      -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack] {
-    if {[get_property $path slack] < $target || [touches_sram $path]} {
-      lappend paths $path
-    }
-  }
-  return $paths
+proc late_paths {target} {
+  return [find_timing_paths -path_delay max -corner ss -slack_max $target \
+    -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
 }
 
 # LVT stages of a path, longest delay first
@@ -77,12 +93,10 @@ proc lvt_stages {path} {
   return [lsort -real -decreasing -index 1 $stages]
 }
 
-# Swap passes. An LVT cell and its SLVT twin differ only in the implant layer, so a swap
-# moves no cell and no wire.
 set swapped {}
 set swap_log [open $reports/eco_swaps.txt w]
 for {set pass 1} {$pass <= 40} {incr pass} {
-  set paths [late_paths $setup_target $sram_setup_target]
+  set paths [late_paths $setup_target]
   if {[llength $paths] == 0} {
     break
   }
@@ -114,10 +128,10 @@ for {set pass 1} {$pass <= 40} {incr pass} {
   puts "eco: pass $pass, [llength $paths] endpoints under target, [dict size $chosen] cells swapped, worst [format %.1f [worst_slack -max -corner ss]] ps"
 }
 close $swap_log
-set left [llength [late_paths $setup_target $sram_setup_target]]
-puts "eco: [llength $swapped] cells swapped to SLVT, $left endpoints still under $setup_target ps at SS ($sram_setup_target ps on SRAM paths)"
+set left [llength [late_paths $setup_target]]
+puts "eco: [llength $swapped] cells swapped to SLVT, $left endpoints still under $setup_target ps at SS"
 
-# Hold endpoints under the margin at any corner, with the SRAM inputs' extra margin of repair
+# Hold endpoints under the target at any corner, with the SRAM inputs' extra margin of repair
 add_sram_hold_margin
 set hold_endpoints {}
 foreach corner {ff tt ss} {
@@ -133,8 +147,7 @@ foreach corner {ff tt ss} {
     }
   }
 }
-unset_clock_uncertainty -hold [get_pins -of_objects [get_cells -filter "ref_name == $sram_master" *] \
-  -filter "name == $sram_clock_pin"]
+unset_clock_uncertainty -hold [get_pins -of_objects [srams] -filter "name == $sram_clock_pin"]
 set report [open $reports/eco_hold_endpoints.txt w]
 dict for {name figure} $hold_endpoints {
   puts $report "$name [join $figure]"
@@ -142,30 +155,22 @@ dict for {name figure} $hold_endpoints {
 close $report
 puts "eco: [dict size $hold_endpoints] endpoints under $hold_target ps of hold"
 
-# Hold buffers, with fill laid again and every other cell locked
-remove_fillers
-set held [lock_placed_cells]
 set eco_hold_buffer BUFx2_ASAP7_75t_L
-set violations 0
 if {[dict size $hold_endpoints] > 0} {
-  route_globally $reports/eco_congestion_before.rpt
   global_route -start_incremental
   dict for {name figure} $hold_endpoints {
     set iterm [sta::sta_to_db_pin [get_pins $name]]
     lassign [$iterm getAvgXY] found x y
     insert_buffer -buffer_cell $eco_hold_buffer -load_pins [get_pins $name] \
-      -location [list [microns $x] [microns $y]] -buffer_name eco_fast_hold -net_name eco_fast_hold
+      -location [list [microns $x] [microns $y]] -buffer_name eco_model_hold -net_name eco_model_hold
   }
-  detailed_placement
-  check_placement
-  global_route -end_incremental
-  detailed_route -output_drc $reports/eco_route_drc.rpt -verbose 1
-  set violations [detailed_route_num_drvs]
+  incr violations [route_changes hold]
 }
 release_cells $held
 
-finish_eco_stage eco $before [list swapped [llength $swapped] setup_left $left \
+finish_eco_stage eco $before [list clock_moves [llength $moves] swapped [llength $swapped] setup_left $left \
   hold_endpoints [dict size $hold_endpoints] router_violations $violations]
+write_sram_clock_report $reports/sram_clock_final.txt
 
 # Typical corner on the extracted wires
 set summary [open $reports/eco_summary.txt a]
