@@ -2,21 +2,24 @@
 # Source: the production database, round 1
 #
 # The SRAM has a typical Liberty view only. Its arcs and check values are scaled at each
-# corner as the kit's cells on its read and write paths are, with 5% OCV on top, and never
-# by less than the 10% that a typical-only view carries (specification, SRAM corner model).
-# Factors against TT: SS 1.3953, FF 0.7531
+# corner as the cells on its read and write paths are, with 5% OCV on top, and never by
+# less than the 10% that a typical-only view carries (specification, SRAM corner model).
+# Factors against TT: SS 1.4976, FF 0.7259
 #
 # Sign-off times one corner a session and names it in SIGNOFF_CORNER. The layout flow loads
 # every corner at once and takes the slow corner's late side with the fast corner's early one.
 # set_timing_derate -cell_check scales setup check values by -late and hold ones by -early.
 # Each list: delay early, delay late, check early (hold), check late (setup).
 
-set sram_model_corner [expr {[info exists ::SIGNOFF_CORNER] ? $::SIGNOFF_CORNER : "flow"}]
-switch -- $sram_model_corner {
-    SS { set sram_model {0.900 1.466 1.466 1.466} }
+if {![info exists ::SIGNOFF_CORNER]} {
+    error "sram_model.sdc: set SIGNOFF_CORNER to SS, TT, FF or flow"
+}
+switch -- $::SIGNOFF_CORNER {
+    SS { set sram_model {0.900 1.573 1.573 1.573} }
     TT { set sram_model {0.900 1.100 1.100 1.100} }
-    FF { set sram_model {0.715 1.100 1.100 1.100} }
-    default { set sram_model {0.715 1.466 1.100 1.466} }
+    FF { set sram_model {0.689 1.100 1.100 1.100} }
+    flow { set sram_model {0.689 1.573 1.100 1.573} }
+    default { error "sram_model.sdc: no SRAM corner model for '$::SIGNOFF_CORNER'" }
 }
 lassign $sram_model sram_delay_early sram_delay_late sram_check_early sram_check_late
 set sram_cells [get_lib_cells */fakeram_256x64]

@@ -468,17 +468,17 @@ The selection stage sets the clock. Our early estimate puts SA at about
 edge and arbitration drives the pT SRAM address directly, which we estimate at
 about 730 ps including hold buffers. The SRAM-bound stages at SS follow the
 SRAM corner model (access 218 ps and input setup 50 ps in the typical view,
-both scaled by 1.466 at SS, to about 320 ps and 73 ps):
+both scaled by 1.573 at SS, to about 343 ps and 79 ps):
 
 .. table:: SRAM-bound stages at 0.941 ns, at SS under the SRAM corner model
 
    ==== ============================================================ =======================
    edge path                                                         left for logic and wire
    ==== ============================================================ =======================
-   2    IN register to window SRAM address (setup 73 ps)             about 780 ps
-   3    window SRAM output (320 ps) to WIN register                  about 560 ps
-   9    AR register to pT SRAM address (setup 73 ps)                 about 780 ps
-   10   pT SRAM output (320 ps) through half and class select to OUT about 560 ps
+   2    IN register to window SRAM address (setup 79 ps)             about 775 ps
+   3    window SRAM output (343 ps) to WIN register                  about 535 ps
+   9    AR register to pT SRAM address (setup 79 ps)                 about 775 ps
+   10   pT SRAM output (343 ps) through half and class select to OUT about 535 ps
    ==== ============================================================ =======================
 
 The figures count the clock as ideal. An SRAM clocked later than the registers
@@ -495,23 +495,21 @@ standard cells on the SRAM's own read and write paths scale.
 
 Method (``flow/sram_model.py``, ``make sram-model``):
 
-1. Paths: the worst path at TT, on extracted wires, to every endpoint that an
-   SRAM clock pin launches (read paths) and to every SRAM input pin (write
-   paths), in the production database of release 1.2. Read paths with no cell
-   between the SRAM and the register are left out, as they hold no stage.
-2. Stages: each cell on those paths, with its arc (input pin to output pin and
-   output edge), its input slew and its load, as the timing report gives them.
-   The SRAM's own arc is not a stage.
-3. Delays: each stage is looked up in the kit's NLDM tables (the
-   ``asap7sc7p5t`` libraries of the cell's threshold flavour) at TT, SS and FF,
-   at the same input slew and load: bilinear in the table, and linear beyond
-   its edge.
-4. Factors: for the read paths and for the write paths, the sum of the
-   stages' SS delays over the sum of their TT delays, and likewise for FF. The
-   SS factor is the larger of the two sets' and the FF factor the smaller.
-   The same sums over the kit's SRAM-threshold twins of the same cells are
-   given as a cross-check: they are not the model's source.
-5. Derates: at each corner, the factor times 1.05 for the late side and 0.95
+1. Paths: the worst path to every endpoint that an SRAM clock pin launches
+   (read paths) and to every SRAM input pin (write paths), in the production
+   database of release 1.2, timed at TT, SS and FF on its extracted wires with
+   the kit's Liberty of each corner.
+2. Stages: the cells on each path with their arcs. The SRAM's own arc is not a
+   stage. A path counts only where its worst path runs through the same pins
+   at all three corners (the worst edge may differ). Read paths with no cell
+   between the SRAM and the register are left out, as are read paths whose
+   worst path changes pins between corners.
+3. Factors: for the read paths and for the write paths, the sum of the cell
+   delays at SS over their sum at TT, and likewise for FF. Each stage's delay
+   is the timer's, at that corner's own input slew and load, so slews that grow
+   along a path at SS count in full. The SS factor is the larger of the two
+   sets' and the FF factor the smaller.
+4. Derates: at each corner, the factor times 1.05 for the late side and 0.95
    for the early side (the cells' 5% OCV), bounded so that no corner is easier
    than the 10% a typical-only view carries: cell delay late at least 1.10 and
    early at most 0.90, and both check values at least 1.10. The timer scales
@@ -519,14 +517,24 @@ Method (``flow/sram_model.py``, ``make sram-model``):
    early one (``set_timing_derate -cell_check``), so a hold check derate of 1.10
    or more never eases hold. The early delay derate stays at 0.90 or below at
    every corner, so no corner's factor eases hold either.
-6. Sign-off times one corner a session and names it (``SIGNOFF_CORNER``). The
-   layout flow times every corner in one session and takes the SS corner's late
+5. Sign-off times one corner a session and names it (``SIGNOFF_CORNER``), and
+   the model stops on any other name. The layout flow times every corner in
+   one session and names its own row (``flow``). It takes the SS corner's late
    side, which binds setup, with the FF corner's early side, which binds hold,
    for delays and check values alike. Its SRAM delays are then never easier
    than at either corner alone. Its hold check value at SS is the FF one
-   (55 ps, where sign-off at SS takes 73 ps): with the SS one, the flow would
+   (55 ps, where sign-off at SS takes 79 ps): with the SS one, the flow would
    buffer the SRAM inputs for a hold margin at FF that sign-off does not ask
-   for, and hold at SS keeps over 20 ps on those paths.
+   for. Sign-off judges hold at SS with the SS value.
+
+The check values follow the delay factor at SS. At FF the hold check keeps the
+1.10 floor (55 ps), which is a margin and not a derived value: the kit's
+registers change their hold times between TT and FF by factors from 0.6 to
+1.7, on values of a few picoseconds, which give no usable ratio for a 50 ps
+check. The flow repairs hold at the SRAM inputs with 18 ps more than at other
+endpoints, so a hold check at FF of up to about 1.45 times the typical one is
+still covered there. The SRAM's output slew is not scaled, which leaves the
+first cell after it about 2.5 ps faster at SS than a scaled slew would.
 
 The committed model (``constraints/sram_model.sdc``) and the tables below are
 generated by ``make sram-model``, which fails if either differs from the
@@ -537,10 +545,9 @@ one released and frozen, and is judged under the model as it stands.
 
 .. include:: sram_model.rst
 
-The model is a proxy. The kit's SRAM-threshold cells slow more at SS (1.50 on
-the write paths) than the cells that the paths use (1.40). If the macro's
-periphery slowed like them, an access at SS would take about 343 ps rather
-than 320 ps. That case is listed in the bench's open items.
+The model is a proxy for a characterized view, and depends on the logic
+around the SRAM: it is derived once, from the production database of release
+1.2, and is not derived again from later rounds.
 
 Sizes and margins
 =================

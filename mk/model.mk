@@ -8,9 +8,11 @@
 MODEL_DIR := $(BUILD)/sram_model
 MODEL_SOURCE := $(ECO_DIR)/round1
 SRAM_MODEL_TABLE := doc/sram_model.rst
-SRAM_MODEL = python3 flow/sram_model.py --libs $(PLATFORM_DIR)/lib/NLDM --source "the production database, round 1"
+SRAM_MODEL = python3 flow/sram_model.py --source "the production database, round 1"
+MODEL_REPORTS := $(foreach side,read write,$(foreach corner,tt ss ff,$(MODEL_DIR)/$(side)_$(corner).rpt))
 
-$(MODEL_DIR)/read.rpt $(MODEL_DIR)/write.rpt &: $(MODEL_SOURCE)/final.odb flow/sram_paths.tcl $(BACKEND_SHARED)
+$(MODEL_REPORTS) &: $(MODEL_SOURCE)/final.odb $(MODEL_SOURCE)/final.spef flow/sram_paths.tcl $(BACKEND_SHARED) \
+	$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*)
 	@mkdir -p $(MODEL_DIR)
 	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(MODEL_DIR) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) \
 	  PERIOD=$(ECO_PERIOD_PS) SIGNOFF_MODE=impl BACKEND_HOOK=$(PNR_BACKEND_HOOK) \
@@ -18,8 +20,8 @@ $(MODEL_DIR)/read.rpt $(MODEL_DIR)/write.rpt &: $(MODEL_SOURCE)/final.odb flow/s
 	  $(PNR) $(PNR_LOG) $(MODEL_DIR)/paths.log flow/sram_paths.tcl > /dev/null \
 	  || { tail -n 20 $(MODEL_DIR)/paths.log; exit 1; }
 
-$(MODEL_DIR)/sram_model.sdc $(MODEL_DIR)/sram_model.rst &: $(MODEL_DIR)/read.rpt $(MODEL_DIR)/write.rpt flow/sram_model.py
-	$(SRAM_MODEL) --read $(MODEL_DIR)/read.rpt --write $(MODEL_DIR)/write.rpt \
+$(MODEL_DIR)/sram_model.sdc $(MODEL_DIR)/sram_model.rst &: $(MODEL_REPORTS) flow/sram_model.py
+	$(SRAM_MODEL) --reports $(MODEL_DIR) \
 	  --sdc $(MODEL_DIR)/sram_model.sdc --table $(MODEL_DIR)/sram_model.rst | tee $(MODEL_DIR)/factors.txt
 
 # The committed model must be the generator's output.
@@ -41,9 +43,11 @@ sram-model-selftest: $(MODEL_DIR)/sram_model.sdc
 	    > $(BUILD)/selftest/sram_model_edited.log 2>&1; then \
 	  echo "sram-model-selftest: an edited model passed"; exit 1; fi
 	@grep -q "is not what flow/sram_model.py gives" $(BUILD)/selftest/sram_model_edited.log
-	sed '0,/\(\.[0-9]* \)\^ \(.*\/Y (\)/s//\1? \2/' \
-	  $(MODEL_DIR)/read.rpt > $(BUILD)/selftest/sram_model_bad.rpt
-	@if $(SRAM_MODEL) --read $(BUILD)/selftest/sram_model_bad.rpt --write $(MODEL_DIR)/write.rpt \
+	@rm -rf $(BUILD)/selftest/sram_model_bad
+	@mkdir -p $(BUILD)/selftest/sram_model_bad
+	cp $(MODEL_REPORTS) $(BUILD)/selftest/sram_model_bad/
+	sed '0,/\(\.[0-9]* \)\^ \(.*\/Y (\)/s//\1? \2/' $(MODEL_DIR)/read_tt.rpt > $(BUILD)/selftest/sram_model_bad/read_tt.rpt
+	@if $(SRAM_MODEL) --reports $(BUILD)/selftest/sram_model_bad \
 	    --sdc $(BUILD)/selftest/sram_model_bad.sdc --table $(BUILD)/selftest/sram_model_bad.rst \
 	    > $(BUILD)/selftest/sram_model_bad.log 2>&1; then \
 	  echo "sram-model-selftest: an unreadable report passed"; exit 1; fi

@@ -32,11 +32,12 @@ signoff-command:
 
 # own checks: floorplan and scan targets, clock tree, SLVT share and utilization, a shift
 # through every chain of the routed netlist, the four-state reset check on the RTL and on the
-# routed netlist, and equivalence of the routed netlist with the RTL; each check's self-test
-# shows it failing on a broken input
+# routed netlist, equivalence of the routed netlist with the RTL, and the SRAM corner model as
+# its generator gives it; each check's self-test shows it failing on a broken input
 signoff-own:
 	@status=0; \
-	for target in check-floorplan check-floorplan-selftest check-backend check-backend-selftest \
+	for target in sram-model sram-model-selftest \
+	    check-floorplan check-floorplan-selftest check-backend check-backend-selftest \
 	    "scan-shift NETLIST=$(LAYOUT_DIR)/final.v CHAINS=$(LAYOUT_DIR)/scan_chains.txt" scan-shift-selftest \
 	    xcheck xcheck-netlist xcheck-netlist-selftest "equiv NETLIST=$(LAYOUT_DIR)/final.v"; do \
 	  echo "== $$target"; \
