@@ -45,6 +45,9 @@ set moves [retap_sram_clocks $clock_target $clock_levels $reports/eco_clock_move
 puts "eco: [llength $moves] SRAM clock buffers re-tapped"
 if {[llength $moves] > 0} {
   incr violations [route_changes clock]
+  # Port budgets follow the tree's new mean arrival.
+  read_tree_constraints
+  read_sram_model
   time_on_extracted_wires $reports/after_clock.spef
   puts "eco after the clock lever: [timing_figures]"
 } else {

@@ -6,6 +6,8 @@ proc read_sram_model {} {
   if {![info exists ::env(SRAM_MODEL_SDC)]} {
     error "SRAM_MODEL_SDC is not set: this stage times under the SRAM corner model"
   }
+  # One session holds every corner, so the model takes its flow row.
+  set ::SIGNOFF_CORNER flow
   read_sdc $::env(SRAM_MODEL_SDC)
 }
 
@@ -80,6 +82,16 @@ proc single_input {inst} {
   return [expr {[llength $inputs] == 1 ? [lindex $inputs 0] : ""}]
 }
 
+# A net driven by a port, or by a buffer that a port drives
+proc is_root_net {net} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  set input [single_input [$driver getInst]]
+  return [expr {$input ne "" && [[$input getNet] getFirstOutput] eq "NULL"}]
+}
+
 # The nets up an SRAM's clock branch, from its buffer's input: each entry is the net and the
 # input pin of the buffer that drives it, while the drivers are plain buffers.
 proc sram_clock_branch {sram levels} {
@@ -99,6 +111,10 @@ proc sram_clock_branch {sram levels} {
       break
     }
     set net [$driver_input getNet]
+    # The root buffer's net spans the die: a tap there would load the whole tree.
+    if {[is_root_net $net]} {
+      break
+    }
     lappend branch [list $net $driver_input]
   }
   return [list $buffer_input $branch]
