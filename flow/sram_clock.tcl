@@ -124,10 +124,11 @@ proc sram_clock_branch {sram levels} {
 # the target, within the level limit and keeping its write paths at the target. Every move is
 # chosen on the timing as it stands before the first one, since a moved pin leaves its nets
 # without extracted wires until they are routed again.
-proc retap_sram_clocks {target max_levels report_file} {
+proc retap_sram_clocks {target max_levels buffer_master report_file} {
   set out [open $report_file w]
   puts $out "clock lever: read paths to $target ps of setup at SS, at most $max_levels levels up"
   set plan {}
+  set masters {}
   foreach sram [srams] {
     set name [get_full_name $sram]
     set f [sram_clock_figures $sram]
@@ -150,6 +151,13 @@ proc retap_sram_clocks {target max_levels report_file} {
         break
       }
     }
+    # A buffer that stays short after its move, or cannot move, takes the faster master.
+    set buffer [$buffer_input getInst]
+    if {$need > $gain && $buffer_master ne "" && [[$buffer getMaster] getName] ne $buffer_master} {
+      lappend masters $buffer
+      puts $out [format "%-34s buffer %s from %s to %s" $name [$buffer getName] [[$buffer getMaster] getName] \
+        $buffer_master]
+    }
     if {$need <= 0 || $chosen eq ""} {
       puts $out [format "%-34s read %7.1f write %7.1f: left (need %.1f)" $name [dict get $f read_slack] \
         [dict get $f write_slack] $need]
@@ -168,5 +176,9 @@ proc retap_sram_clocks {target max_levels report_file} {
     $buffer_input connect $net
     lappend moves [[$buffer_input getInst] getName]
   }
-  return $moves
+  foreach buffer $masters {
+    replace_cell [sta::db_inst_to_sta $buffer] [get_lib_cells $buffer_master]
+    lappend moves [$buffer getName]
+  }
+  return [lsort -unique $moves]
 }

@@ -54,7 +54,7 @@ $(LAYOUT_DIR)/final.png: $(LAYOUT_DIR)/final.odb flow/final_image.tcl
 # Hand-off views of a revision, each from a session of its own: GDS, LEF, netlist, SDC per
 # mode, and SPEF and Liberty per corner
 VIEWS_CORNERS := ss tt ff
-views_of = $(foreach name,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc \
+views_of = $(foreach name,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_sram_model.sdc \
 	$(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef),$(1)/$(name))
 
 # $(call view_session,VIEW,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS): a mode or a corner
@@ -86,6 +86,11 @@ $(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl $(BACKEND_SH
 $(2)/$(TOP).v: $(1)/final.odb
 	@mkdir -p $$(@D)
 	cp $(1)/final.v $$@
+
+# The SRAM corner model, read after a mode's constraints with SIGNOFF_CORNER set
+$(2)/$(TOP)_sram_model.sdc: $(SRAM_MODEL_SDC)
+	@mkdir -p $$(@D)
+	cp $$< $$@
 
 $(2)/$(TOP).gds: $(1)/final.gds
 	@mkdir -p $$(@D)

@@ -72,8 +72,8 @@ figure = "period_ns"
 max = 0.941
 
 # Touched instances, as a share of the base's 65,490 instances less fill and taps (65,480 cells
-# and 10 SRAMs). A cell that is both resized and moved counts twice here, so this share is an
-# upper bound on the one that checks/touched.py gives.
+# and 10 SRAMs). A cell that is both resized and moved counts twice here. A clock buffer that
+# was only re-tapped is not counted here, and checks/touched.py counts it as reconnected.
 [[goal]]
 figure = "touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65490"
