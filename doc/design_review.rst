@@ -11,7 +11,10 @@ tried to break it through the second round, resets, load mode and scan
 (run r10). V1 to V7 come from the review of the speed grade's closure, which
 saw the round plan, the constraints and the specification and attacked hold
 after the swaps, the SLVT cap, the port budgets, fixes that break another
-corner, SRAM paths and shift mode (run r12). Each row gives the failing case, the fix now in the specification, and
+corner, SRAM paths and shift mode (run r12). W1 to W9 come from the review of
+the SRAM corner model, which saw the model's derivation, the constraints and
+the plan of production round 2 and tried to break them, with timing sessions
+of its own on the base and production databases (run r14). Each row gives the failing case, the fix now in the specification, and
 the bench run or flow step that covers it. Bench runs are runs of
 ``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
 
@@ -269,3 +272,78 @@ the bench run or flow step that covers it. Bench runs are runs of
        buffers each endpoint under the target. That endpoint keeps +30.6 ps
        at FF.
      - the round's hold search (``eco_hold_endpoints.txt``)
+   * - W1
+     - The first generator looked each stage up in the kit's tables at its TT
+       slew and load. At SS the slews grow along a path, and a driver on a
+       long wire sees less than its total load. Timed at each corner, the
+       write paths scale by 1.52 where the generator gave 1.40, so the base
+       and round 1 were judged against an access 28 ps too short.
+     - serious
+     - The generator takes the timer's own cell delays at each corner (SS
+       1.4976, late derate 1.573, access 343 ps). Under it the base misses by
+       13.9 ps and round 1 by 52.9 ps, and round 2 was planned from those
+       figures.
+     - ``make sram-model``, sign-off's timing of base and round 1 (run r14)
+   * - W2
+     - The SRAM's check values follow the delay factor, but the kit's
+       registers change their hold times between TT and FF by 0.6 to 1.7
+       times, so the 1.10 on the hold check at FF is a floor, not a derived
+       value.
+     - moderate
+     - The specification states the floor as a margin with its reason. The
+       flow repairs SRAM inputs with 18 ps more hold margin, which covers a
+       hold check at FF of up to about 1.45 times the typical one. Listed as
+       ``sram_model_proxy``.
+     - the round's hold search, sign-off's hold at FF (run r14)
+   * - W3
+     - The clock lever, run in memory on round 1, put lane 4's buffer on the
+       root net and three others on one trunk net. Every register then came
+       4.5 to 17 ps later, pT SRAM writes lost 10 ps of hold at FF, and the
+       hold search grew by about 450 endpoints.
+     - moderate
+     - The root buffer's net is barred from the lever. In round 2 the
+       registers' mean arrival did not move, and the hold search found 252
+       endpoints.
+     - ``eco_clock_moves.txt`` and the SRAM clock tables of round 2 (run r14)
+   * - W4
+     - ``make sram-model``, which holds the committed model to its generator,
+       ran only by hand, and its reports did not depend on the constraints,
+       the parasitics or the kit's Liberty.
+     - moderate
+     - It runs in the project's own checks of ``make signoff``, with its
+       self-test, and its reports depend on all three.
+     - ``make signoff-own``
+   * - W5
+     - An unknown corner name fell through to the flow's row, which eases
+       hold at SS.
+     - minor
+     - The model stops on a name that it does not know, and the flow names
+       its own row.
+     - ``constraints/sram_model.sdc``
+   * - W6
+     - The hand-off constraints left the model out, so a chip's flat timing
+       would take the SRAM at 240 ps at SS.
+     - moderate
+     - Each revision's views hold ``kerria_icu_sram_model.sdc``, to be read
+       after a mode's constraints with the corner named (integration notes).
+     - ``make eco-views`` and the other views targets
+   * - W7
+     - The model depends on the logic around the SRAM, which the rounds
+       change.
+     - minor
+     - It is derived once, from the production database of release 1.2, and
+       the specification says so.
+     - ``make sram-model``
+   * - W8
+     - The SRAM's output slew is not scaled, about 2.5 ps on the first cell
+       after it at SS.
+     - minor
+     - None. Stated in the specification and listed as ``sram_model_proxy``.
+     - none
+   * - W9
+     - The production touched goal's comment called it an upper bound on the
+       project's count, which a re-tapped buffer no longer is.
+     - minor
+     - The comment says that re-taps are counted by ``checks/touched.py``
+       only (as reconnected).
+     - ``make check-touched``
