@@ -54,10 +54,15 @@ view                       contents
 ``kerria_icu.v``           the final netlist with the 16 scan chains stitched
 ``kerria_icu_CORNER.spef`` extracted parasitics for SS, TT and FF
 ``kerria_icu_MODE.sdc``    constraints for ``func`` and ``shift``, at the revision's period
+``kerria_icu_sram_model``  the SRAM corner model (``.sdc``), read after a mode's constraints with ``SIGNOFF_CORNER`` set to ``SS``, ``TT`` or ``FF``
 ========================== =================================================================================================================================
 
-The SRAM Liberty model is typical-only, so SRAM-bound timing in these views is
-an estimate. The production revision's database is the base's with the 34
+The SRAM Liberty model is typical-only. The block's sign-off scales its arcs
+and check values per corner with the SRAM corner model of the specification,
+and a chip's flat timing must read the same model after the block's
+constraints, once per corner: without it the SRAM's access at SS is 240 ps
+where the block was closed against 343 ps. SRAM-bound timing stays an
+estimate until a characterized view exists. The production revision's database is the base's with the 34
 delay buffers of ECO round 1 (run r09) and the wires of the nets that they
 split. Its pins, outline and supply mesh are the base's, and its LEF differs
 only in the routing obstructions near those nets. Its Liberty models and SDC

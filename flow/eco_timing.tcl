@@ -41,7 +41,8 @@ route_globally $reports/eco_congestion_before.rpt
 # The SRAM branches' nets are routed again and extracted before the swaps are chosen.
 set violations 0
 global_route -start_incremental
-set moves [retap_sram_clocks $clock_target $clock_levels $env(ECO_CLOCK_BUFFER) $reports/eco_clock_moves.txt]
+set moves [retap_sram_clocks $clock_target $clock_levels $env(ECO_CLOCK_ROOT) $env(ECO_CLOCK_BUFFER) \
+  $reports/eco_clock_moves.txt]
 puts "eco: [llength $moves] SRAM clock buffers re-tapped or changed"
 if {[llength $moves] > 0} {
   incr violations [route_changes clock]

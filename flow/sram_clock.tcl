@@ -94,7 +94,7 @@ proc is_root_net {net} {
 
 # The nets up an SRAM's clock branch, from its buffer's input: each entry is the net and the
 # input pin of the buffer that drives it, while the drivers are plain buffers.
-proc sram_clock_branch {sram levels} {
+proc sram_clock_branch {sram levels allow_root} {
   set pin [[sta::sta_to_db_inst $sram] findITerm $::sram_clock_pin]
   set buffer [[[$pin getNet] getFirstOutput] getInst]
   set buffer_input [single_input $buffer]
@@ -111,8 +111,9 @@ proc sram_clock_branch {sram levels} {
       break
     }
     set net [$driver_input getNet]
-    # The root buffer's net spans the die: a tap there would load the whole tree.
-    if {[is_root_net $net]} {
+    # The root buffer's net spans the die: a tap there loads the whole tree, and is taken
+    # only where the round allows it.
+    if {[is_root_net $net] && !$allow_root} {
       break
     }
     lappend branch [list $net $driver_input]
@@ -124,7 +125,7 @@ proc sram_clock_branch {sram levels} {
 # the target, within the level limit and keeping its write paths at the target. Every move is
 # chosen on the timing as it stands before the first one, since a moved pin leaves its nets
 # without extracted wires until they are routed again.
-proc retap_sram_clocks {target max_levels buffer_master report_file} {
+proc retap_sram_clocks {target max_levels allow_root buffer_master report_file} {
   set out [open $report_file w]
   puts $out "clock lever: read paths to $target ps of setup at SS, at most $max_levels levels up"
   set plan {}
@@ -133,7 +134,7 @@ proc retap_sram_clocks {target max_levels buffer_master report_file} {
     set name [get_full_name $sram]
     set f [sram_clock_figures $sram]
     set need [expr {$target - [dict get $f read_slack]}]
-    lassign [sram_clock_branch $sram $max_levels] buffer_input branch
+    lassign [sram_clock_branch $sram $max_levels $allow_root] buffer_input branch
     set now [clock_arrival [sta_pin $buffer_input] clk ss]
     set chosen ""
     set gain 0.0

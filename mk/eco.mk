@@ -60,10 +60,11 @@ endef
 # $(call timing_round,STAMP,DIR,ROUND,PREVIOUS,PERIOD_PS): clock lever, threshold swaps and hold
 # buffers (flow/eco_timing.tcl) on a copy of the previous round, with the targets
 # STAMP_SETUP_TARGET, STAMP_CLOCK_TARGET, STAMP_CLOCK_LEVELS, STAMP_HOLD_TARGET and STAMP_STAGES,
-# and STAMP_CLOCK_BUFFER, the master for SRAM clock buffers still short after the lever (or none)
+# STAMP_CLOCK_BUFFER, the master for SRAM clock buffers still short after the lever (or none), and
+# STAMP_CLOCK_ROOT, 1 where the lever may tap the root buffer's net
 define timing_round
 STAMP_VARS_$(1) := PLATFORM_DIR $(1)_SETUP_TARGET $(1)_CLOCK_TARGET $(1)_CLOCK_LEVELS $(1)_HOLD_TARGET $(1)_STAGES \
-	$(1)_CLOCK_BUFFER
+	$(1)_CLOCK_BUFFER $(1)_CLOCK_ROOT
 $(1)_PERIOD_PS := $(5)
 STAMP_VARS_$(1) += $(1)_PERIOD_PS
 $$(eval $$(call content_stamp,$(1),$(2)/$(4)/final.odb $(ECO_MODEL_SHARED) flow/eco_timing.tcl))
@@ -74,6 +75,7 @@ $(2)/$(3)/final.odb: $(BUILD)/stamp/$(1).sum
 	@mkdir -p $$(@D)/logs
 	$(ECO_ENV) PERIOD=$(5) SRAM_MODEL_SDC=$(SRAM_MODEL_SDC) ECO_SETUP_TARGET=$$($(1)_SETUP_TARGET) \
 	  ECO_CLOCK_TARGET=$$($(1)_CLOCK_TARGET) ECO_CLOCK_LEVELS=$$($(1)_CLOCK_LEVELS) ECO_CLOCK_BUFFER="$$($(1)_CLOCK_BUFFER)" \
+	  ECO_CLOCK_ROOT=$$($(1)_CLOCK_ROOT) \
 	  ECO_HOLD_TARGET=$$($(1)_HOLD_TARGET) ECO_STAGES_PER_PATH=$$($(1)_STAGES) \
 	  LAYOUT_DIR=$$(@D) ECO_IN=$(2)/$(4) $(PNR) $(PNR_LOG) $$(@D)/logs/eco.log flow/eco_timing.tcl \
 	  > /dev/null || { tail -n 20 $$(@D)/logs/eco.log; exit 1; }
@@ -95,6 +97,7 @@ eco_round2_CLOCK_LEVELS := 3
 eco_round2_HOLD_TARGET := 12
 eco_round2_STAGES := 3
 eco_round2_CLOCK_BUFFER :=
+eco_round2_CLOCK_ROOT := 0
 $(eval $(call timing_round,eco_round2,$(ECO_DIR),round2,round1,$(ECO_PERIOD_PS)))
 $(eval $(call timing_survey,$(ECO_DIR),round2,$(ECO_PERIOD_PS),eco-survey))
 

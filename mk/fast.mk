@@ -19,14 +19,26 @@ $(eval $(call timing_survey,$(FAST_DIR),round0,$(FAST_PERIOD_PS),fast-survey))
 
 fast_round1_SETUP_TARGET := 10
 fast_round1_CLOCK_TARGET := 20
-fast_round1_CLOCK_LEVELS := 1
+fast_round1_CLOCK_LEVELS := 3
 fast_round1_HOLD_TARGET := 12
 fast_round1_STAGES := 3
+fast_round1_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
+fast_round1_CLOCK_ROOT := 0
 $(eval $(call timing_round,fast_round1,$(FAST_DIR),round1,round0,$(FAST_PERIOD_PS)))
 $(eval $(call timing_survey,$(FAST_DIR),round1,$(FAST_PERIOD_PS),fast-survey))
 
+fast_round2_SETUP_TARGET := 10
+fast_round2_CLOCK_TARGET := 10
+fast_round2_CLOCK_LEVELS := 3
+fast_round2_HOLD_TARGET := 12
+fast_round2_STAGES := 3
+fast_round2_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
+fast_round2_CLOCK_ROOT := 1
+$(eval $(call timing_round,fast_round2,$(FAST_DIR),round2,round1,$(FAST_PERIOD_PS)))
+$(eval $(call timing_survey,$(FAST_DIR),round2,$(FAST_PERIOD_PS),fast-survey))
+
 # The speed grade's database is the last round's.
-FAST_LAST_ROUND := round1
+FAST_LAST_ROUND := round2
 
 $(FAST_FINAL)/final.odb: $(FAST_DIR)/$(FAST_LAST_ROUND)/final.odb
 	$(call copy_round,$(FAST_DIR)/$(FAST_LAST_ROUND),$(@D))
