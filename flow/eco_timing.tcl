@@ -46,10 +46,11 @@ set moves [retap_sram_clocks $clock_target $clock_levels $env(ECO_CLOCK_ROOT) $e
 puts "eco: [llength $moves] SRAM clock buffers re-tapped or changed"
 if {[llength $moves] > 0} {
   incr violations [route_changes clock]
-  # Port budgets follow the tree's new mean arrival.
+  # Port budgets follow the tree's new mean arrival, taken on the extracted wires: a moved pin
+  # leaves its nets, the root's too, without parasitics until then.
+  time_on_extracted_wires $reports/after_clock.spef
   read_tree_constraints
   read_sram_model
-  time_on_extracted_wires $reports/after_clock.spef
   puts "eco after the clock lever: [timing_figures]"
 } else {
   global_route -end_incremental

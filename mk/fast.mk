@@ -37,8 +37,19 @@ fast_round2_CLOCK_ROOT := 1
 $(eval $(call timing_round,fast_round2,$(FAST_DIR),round2,round1,$(FAST_PERIOD_PS)))
 $(eval $(call timing_survey,$(FAST_DIR),round2,$(FAST_PERIOD_PS),fast-survey))
 
+# Round 3 repairs hold only: no lever (a target no SRAM is under) and no swap is left to do.
+fast_round3_SETUP_TARGET := 10
+fast_round3_CLOCK_TARGET := -1000
+fast_round3_CLOCK_LEVELS := 0
+fast_round3_HOLD_TARGET := 12
+fast_round3_STAGES := 3
+fast_round3_CLOCK_BUFFER :=
+fast_round3_CLOCK_ROOT := 0
+$(eval $(call timing_round,fast_round3,$(FAST_DIR),round3,round2,$(FAST_PERIOD_PS)))
+$(eval $(call timing_survey,$(FAST_DIR),round3,$(FAST_PERIOD_PS),fast-survey))
+
 # The speed grade's database is the last round's.
-FAST_LAST_ROUND := round2
+FAST_LAST_ROUND := round3
 
 $(FAST_FINAL)/final.odb: $(FAST_DIR)/$(FAST_LAST_ROUND)/final.odb
 	$(call copy_round,$(FAST_DIR)/$(FAST_LAST_ROUND),$(@D))
