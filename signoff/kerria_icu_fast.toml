@@ -71,10 +71,10 @@ built = "$layout/bumps.toml"
 figure = "period_ns"
 max = 0.889
 
-# Touched instances against the contested-flag database, over its 65,831 instances less fill
-# and taps (65,821 cells and 10 SRAMs). A cell both resized and moved counts twice here, and a
+# Touched instances against the contested-flag database, over its 65,919 instances less fill
+# and taps (65,909 cells and 10 SRAMs). A cell both resized and moved counts twice here, and a
 # clock buffer that was only re-tapped is not counted here (checks/touched.py counts it).
 [[goal]]
 figure = "touched_pct"
-value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65831"
+value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65919"
 max = 4.0
