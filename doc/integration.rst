@@ -62,22 +62,31 @@ and check values per corner with the SRAM corner model of the specification,
 and a chip's flat timing must read the same model after the block's
 constraints, once per corner: without it the SRAM's access at SS is 240 ps
 where the block was closed against 343 ps. SRAM-bound timing stays an
-estimate until a characterized view exists. The production revision's database is the base's with the 34
-delay buffers of ECO round 1 (run r09) and the wires of the nets that they
-split. Its pins, outline and supply mesh are the base's, and its LEF differs
-only in the routing obstructions near those nets. Its Liberty models and SDC
-are written at 0.941 ns. The contested-flag revision's database is the
-production database with 38 gates and 10 flip-flops added and 5 tie cells
-removed (run r10). Its LEF differs from production's only in routing
-obstructions, and its Liberty models and SDC are written at 0.941 ns. Its
-netlist and scan chain list must be used with it, since the new flip-flops
-sit in the chains. The speed grade's database is the contested-flag database
-with 325 cells swapped from LVT to their SLVT twins and 186 delay buffers
-added in front of register inputs, with the wires of the nets that they split
-(run r12). A twin has the outline and pins of the cell that it replaces. The
-pins and outline of its LEF and its scan chains are the contested-flag
-revision's, and its netlist differs in cell names and the 186 buffers. Its
-Liberty models and SDC are written at 0.889 ns.
+estimate until a characterized view exists. The production revision's database is the base's with the 34 delay buffers
+of ECO round 1 (run r09) and, since release 1.3, ECO round 2 under the SRAM
+corner model (run r14): the clock buffers of the five window SRAMs re-tapped
+higher up the tree, 38 cells swapped from LVT to their SLVT twins and 340 more
+delay buffers, with the wires of the nets that these changed. Its pins,
+outline and supply mesh are the base's, and its LEF differs only in routing
+obstructions. Its Liberty models and SDC are written at 0.941 ns. The
+contested-flag revision's database is the production database with 38 gates
+and 10 flip-flops added and 5 tie cells removed (runs r10 and r15). Its LEF
+differs from production's only in routing obstructions, and its Liberty
+models and SDC are written at 0.941 ns. Its netlist and scan chain list must
+be used with it, since the new flip-flops sit in the chains. The speed grade's
+database is the contested-flag database after three ECO rounds under the
+model (run r15): the window SRAMs' clock buffers in SLVT, those of lanes 3
+and 4 on the root net of the tree, 353 cells swapped from LVT to SLVT and 341
+delay buffers added in front of register inputs, with the wires of the nets
+that they changed. A twin has the outline and pins of the cell that it
+replaces. The pins and outline of its LEF and its scan chains are the
+contested-flag revision's, and its netlist differs in cell names, the
+buffers and the two clock nets. Its Liberty models and SDC are written at
+0.889 ns.
+
+Each revision of release 1.3 is a new stepping of the one in release 1.2 with
+the same name, except the base, which is unchanged. Views of release 1.2 must
+not be mixed with those of release 1.3.
 
 Pins
 ====

@@ -654,7 +654,8 @@ of 4% (design review R3). Placed timing at SS must be within 5% of 0.941 ns
 
 At netlist freeze the RTL, the logic function, the floorplan, the macros, the
 pins and the power grid are frozen. The ECO is a script on the routed base
-database that resizes, swaps Vt, adds or moves cells, in rounds. Each round is
+database that resizes, swaps Vt, adds or moves cells, or re-taps an SRAM's own
+clock buffer higher up its branch of the clock tree, in rounds. Each round is
 recorded with WNS, TNS and hold before and after. Together the rounds may touch
 at most 4% of the instances, about 2,600 at 5 lanes, counted against the base.
 The ECO revision has its own sign-off configuration with the same limits, a
@@ -664,8 +665,10 @@ the period, and the SLVT limit and the latency hold in both revisions.
 
 Touched instances are counted against the routed base database by
 ``checks/touched.py`` (``make check-touched``). An instance counts once if it
-was added, removed, resized, swapped to another threshold flavour, or moved
-(a new place or orientation). The denominator is the base's instances less
+was added, removed, resized, swapped to another threshold flavour, moved
+(a new place or orientation) or reconnected (a pin moved onto another net
+that the base already had, such as a re-tapped clock buffer; a pin moved
+behind an added buffer is not counted, the buffer is). The denominator is the base's instances less
 fill and tap cells: 65,480 standard cells and the 10 SRAMs, 65,490 in all, so
 4% is 2,619 instances. Fill and taps are left out on both sides because they
 are laid anew around every change and carry no function. The base holds
@@ -678,8 +681,9 @@ Contested-flag revision
 The third revision sets bit 27 of each combined candidate (``contested``),
 which was reserved, so the sorter can tell a segment that two candidates
 wanted. The rule is in the interface specification. It is a functional ECO on
-the routed production database, so base and production stay as released and
-``make`` still rebuilds both byte for byte. The RTL and bench change only in a
+the routed production database. It was first made on the production database
+of release 1.1, and is made again by the same patch and stage on every new
+production stepping (release 1.3). The RTL and bench change only in a
 copy: ``eco/contested/rtl.patch`` and ``eco/contested/tb.patch`` are applied
 by ``make contested-source`` to a copy of ``rtl/`` and ``tb/`` in the build
 folder.

@@ -84,8 +84,9 @@ DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 
 .PHONY: drc-undrawn-selftest
 
+# The broken case is planted in the base's GDS, whose draws stand with every release.
 drc-undrawn-selftest:
 	@mkdir -p $(BUILD)/selftest
-	python3 $(DRC_UNDRAWN_BAD)/plant.py $(FAST_FINAL)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
+	python3 $(DRC_UNDRAWN_BAD)/plant.py $(LAYOUT_DIR)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
 	$(call expect_faults,$(DRC_UNDRAWN_BAD),$(DRC_UNDRAWN) --gds $(BUILD)/selftest/drc_undrawn_bad.gds \
-	  --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS-fast))
+	  --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
