@@ -75,10 +75,12 @@ drc-undrawn$(1):
 	$(DRC_UNDRAWN) --gds $(4) --out $(BUILD)/drc_undrawn$(subst -,_,$(1)) $$(DRC_RUNS$(1))
 endef
 
-$(eval $(call drc_every_window,,$(TOP),drc_base,$(LAYOUT_DIR)/final.gds))
-$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$(ECO_FINAL)/final.gds))
-$(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$(CONTESTED_LAYOUT)/final.gds))
-$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$(FAST_FINAL)/final.gds))
+# The revisions' folders are named in mk/eco.mk and later files, so the GDS is named when the
+# recipe runs.
+$(eval $(call drc_every_window,,$(TOP),drc_base,$$(LAYOUT_DIR)/final.gds))
+$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds))
+$(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_LAYOUT)/final.gds))
+$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
 
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 

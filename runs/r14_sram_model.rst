@@ -202,6 +202,8 @@ The 286 added are round 1's 34 and round 2's 252. The round took about six
 minutes on 8 threads, most of it in the two incremental routes, with no router
 or DRC marker.
 
-Not checked here: the whole sign-off and the own checks of the new production
-database come with the release run, and its DRC windows with the draws of each
-revision.
+The figures of round 2 above are those of its first build. Round 2 was built
+again with the port budgets read on the extracted wires after the lever (run
+r15): the same five re-taps and 38 swaps, 340 hold buffers, and +15.2 ps of
+setup at SS and +10.7 ps of hold at FF in sign-off, with 417 instances touched
+(0.64%). Its whole sign-off and own checks are in run r16.
