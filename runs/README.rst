@@ -4,7 +4,10 @@ Runs
 
 Each row is one run of the flow that decided something. Slacks are at SS
 0.63 V 100 C with 5% OCV, 10% on the SRAM and 30 ps setup uncertainty, at the
-implementation period of 941 ps unless the row says otherwise. Placement rows
+implementation period of 941 ps unless the row says otherwise. From run r14
+on, the SRAM takes the SRAM corner model of the specification in place of
+the 10%: rows marked (M) are sign-off's timing (``--only slack,electrical``)
+of a database of release 1.2 under it, and every later row times under it. Placement rows
 use ideal clocks and placement parasitics. A record of each run is in the file
 named in the first column.
 
@@ -36,6 +39,16 @@ named in the first column.
    r13_release_1_2        e0270d1 sign-off (P) +42.7  0      +7.9    n/a       0   65,514 9,749
    r13_release_1_2        e0270d1 sign-off (C) +42.5  0      +8.4    n/a       0   65,569 9,758
    r13_release_1_2        e0270d1 sign-off (F) +17.6  0      +9.6    n/a       0   65,755 9,771
+   r14_sram_model         2c3104e timing (M)   -13.9  -68.8  +7.5    n/a       n/a 65,480 9,746
+   r14_sram_model         2c3104e timing (PM)  -52.9  -471.2 +7.9    n/a       n/a 65,514 9,749
+   r14_sram_model         9f3ed2f ECO round 2  +14.2  0      +12.0   n/a       0   65,854 9,774
+   r15_new_steppings      9f3ed2f ECO (C)      +32.9  0      +10.9   n/a       0   65,909 9,782
+   r15_new_steppings      9f3ed2f start (FM)   -37.8  -629.7 +10.9   n/a       n/a 65,909 9,782
+   r15_new_steppings      9f3ed2f ECO round 3  +10.3  0      +12.0   n/a       0   66,250 9,807
+   r16_steppings_signoff  9f3ed2f sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
+   r16_steppings_signoff  fa0b720 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
+   r16_steppings_signoff  fa0b720 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
+   r16_steppings_signoff  fa0b720 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The
@@ -43,7 +56,11 @@ sign-off rows are whole sign-off runs with extracted parasitics and hold at
 FF, at the base revision's 0.980 ns or, where marked (P) and (C), at the
 production and contested-flag revisions' 0.941 ns, or, where marked (F), at
 the speed grade's 0.889 ns. The start (F) row is sign-off's timing of the
-contested-flag database at 0.889 ns (``--only slack,electrical``). The ECO
+contested-flag database at 0.889 ns (``--only slack,electrical``), and the
+start (FM) row the flow's survey of the new one under the model. The timing
+(PM) row is sign-off's timing of release 1.2's production database under the
+model. The ECO (C) row of r15 is the contested-flag stage's own timing, which
+does not read the model. The ECO
 round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
 on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
 blocks; other DRC figures are the router's. r06 measured power and static
