@@ -60,9 +60,10 @@ proved equivalent to the patched RTL. The netlist of base and production is
 frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
 203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
 the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
-a sample of the die's 315 windows, so more draws were run on each GDS, and the
-windows that no draw reaches were checked by the project's own run of the
-kit's deck (see the table). Open items and weaknesses of the bench are listed
+a sample of the die's 315 windows, so more draws were run on the GDS of base
+and production, and the windows that no draw reaches there were checked by
+the project's own run of the kit's deck. On contested-flag and the speed grade
+of release 1.3 that is still to do (see the table). Open items and weaknesses of the bench are listed
 in `tb/pending`, and the release notes are below.
 
 ## Targets and results
@@ -90,7 +91,7 @@ release 1.3 (r16).
 | hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r16 (fa0b720) | +10.7 ps at FF, r16 (9f3ed2f) | +9.1 ps at FF, r16 (fa0b720) | +10.6 ps at FF, r16 (fa0b720) |
 | SLVT share of cells | at most 35% | 0.5%, r13 own checks (e0270d1) | 0.6%, r16 own checks (9f3ed2f) | 0.6%, r16 own checks (9f3ed2f) | 1.1%, r16 own checks (9f3ed2f) |
 | clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r16 (fa0b720) | 21.3 ps, 45.8 ps, r16 (9f3ed2f) | 21.3 ps, 45.8 ps, r16 (fa0b720) | 24.8 ps, 45.8 ps, r16 (fa0b720) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 241 of 315 windows in 16 draws, r13 (e0270d1) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 241 of 315 windows in 16 draws, r16 (9f3ed2f) and 15 seeds (ac228ab), the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 241 of 315 windows in 16 draws, r13 (e0270d1) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 241 of 315 windows in 16 draws, r16 (9f3ed2f) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour |
 | static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r16 (fa0b720) | VDD 2.59%, VSS 2.59% (est.), r16 (9f3ed2f) | VDD 2.59%, VSS 2.59% (est.), r16 (fa0b720) | VDD 2.69%, VSS 2.66% (est.), r16 (fa0b720) |
 | power on the workload, TT | recorded | 121.4 mW (est.), r16 (fa0b720) | 124.8 mW (est.), r16 (9f3ed2f) | 124.8 mW (est.), r16 (fa0b720) | 129.9 mW (est.), r16 (fa0b720) |
 | touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r16 own checks (9f3ed2f) | 65 (0.10%) against production, r16 own checks (9f3ed2f) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r16 own checks (9f3ed2f) |
@@ -133,7 +134,7 @@ Open:
 - Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
   (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (run r16).
   The base and the contested-flag revision keep endpoints under the 10 ps
-  that the flow repairs to, since the contested-flag stage repairs no hold
+  that the flow repairs to, and the contested-flag stage repairs no hold
   (`hold_margin_ff`). The sign-off limit is zero.
 - The SRAM corner model is a proxy for a characterized view: its hold check
   at FF keeps the 10% floor, and its output slew is not scaled
