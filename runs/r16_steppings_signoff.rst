@@ -132,8 +132,16 @@ logic, and both stopped at the check's one-hour limit:
 Their 15 seeds must run first, to bring the stand-in down to the 74 windows
 that no draw reaches. That is left open.
 
+The stand-in's broken case now sits in the base's GDS (M3 bars 10 nm apart
+over lane 0's window SRAM), and ``make drc-undrawn-selftest`` failed on it as
+it should:
+
+.. code-block:: text
+
+   drc-undrawn-selftest: tests/cases/drc_undrawn_bad failed on rule/M3.S.1,undrawn
+
 CI
 ==
 
 ``.ci/run`` with an empty HOME passed in a clean clone of commit fa0b720 in
-8 minutes.
+8 minutes, and again in a clean clone of commit 994e30f in 5 minutes.
