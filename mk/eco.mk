@@ -59,10 +59,14 @@ endef
 
 # $(call timing_round,STAMP,DIR,ROUND,PREVIOUS,PERIOD_PS): clock lever, threshold swaps and hold
 # buffers (flow/eco_timing.tcl) on a copy of the previous round, with the targets
-# STAMP_SETUP_TARGET, STAMP_CLOCK_TARGET, STAMP_CLOCK_LEVELS, STAMP_HOLD_TARGET and STAMP_STAGES,
-# STAMP_CLOCK_BUFFER, the master for SRAM clock buffers still short after the lever (or none), and
-# STAMP_CLOCK_ROOT, 1 where the lever may tap the root buffer's net
+# STAMP_SETUP_TARGET, STAMP_CLOCK_TARGET, STAMP_CLOCK_LEVELS and STAMP_HOLD_TARGET, and three
+# settings with defaults: STAMP_STAGES (LVT stages swapped per path and pass, 3),
+# STAMP_CLOCK_BUFFER (the master for SRAM clock buffers still short after the lever, none) and
+# STAMP_CLOCK_ROOT (1 where the lever may tap the root buffer's net, 0)
 define timing_round
+$(1)_STAGES ?= 3
+$(1)_CLOCK_BUFFER ?=
+$(1)_CLOCK_ROOT ?= 0
 STAMP_VARS_$(1) := PLATFORM_DIR $(1)_SETUP_TARGET $(1)_CLOCK_TARGET $(1)_CLOCK_LEVELS $(1)_HOLD_TARGET $(1)_STAGES \
 	$(1)_CLOCK_BUFFER $(1)_CLOCK_ROOT
 $(1)_PERIOD_PS := $(5)
@@ -95,9 +99,6 @@ eco_round2_SETUP_TARGET := 10
 eco_round2_CLOCK_TARGET := 20
 eco_round2_CLOCK_LEVELS := 3
 eco_round2_HOLD_TARGET := 12
-eco_round2_STAGES := 3
-eco_round2_CLOCK_BUFFER :=
-eco_round2_CLOCK_ROOT := 0
 $(eval $(call timing_round,eco_round2,$(ECO_DIR),round2,round1,$(ECO_PERIOD_PS)))
 $(eval $(call timing_survey,$(ECO_DIR),round2,$(ECO_PERIOD_PS),eco-survey))
 

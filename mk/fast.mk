@@ -21,9 +21,7 @@ fast_round1_SETUP_TARGET := 10
 fast_round1_CLOCK_TARGET := 20
 fast_round1_CLOCK_LEVELS := 3
 fast_round1_HOLD_TARGET := 12
-fast_round1_STAGES := 3
 fast_round1_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
-fast_round1_CLOCK_ROOT := 0
 $(eval $(call timing_round,fast_round1,$(FAST_DIR),round1,round0,$(FAST_PERIOD_PS)))
 $(eval $(call timing_survey,$(FAST_DIR),round1,$(FAST_PERIOD_PS),fast-survey))
 
@@ -31,7 +29,6 @@ fast_round2_SETUP_TARGET := 10
 fast_round2_CLOCK_TARGET := 10
 fast_round2_CLOCK_LEVELS := 3
 fast_round2_HOLD_TARGET := 12
-fast_round2_STAGES := 3
 fast_round2_CLOCK_BUFFER := BUFx6f_ASAP7_75t_SL
 fast_round2_CLOCK_ROOT := 1
 $(eval $(call timing_round,fast_round2,$(FAST_DIR),round2,round1,$(FAST_PERIOD_PS)))
@@ -42,9 +39,6 @@ fast_round3_SETUP_TARGET := 10
 fast_round3_CLOCK_TARGET := -1000
 fast_round3_CLOCK_LEVELS := 0
 fast_round3_HOLD_TARGET := 12
-fast_round3_STAGES := 3
-fast_round3_CLOCK_BUFFER :=
-fast_round3_CLOCK_ROOT := 0
 $(eval $(call timing_round,fast_round3,$(FAST_DIR),round3,round2,$(FAST_PERIOD_PS)))
 $(eval $(call timing_survey,$(FAST_DIR),round3,$(FAST_PERIOD_PS),fast-survey))
 
