@@ -44,6 +44,7 @@ named in the first column.
    r14_sram_model         9f3ed2f ECO round 2  +14.2  0      +12.0   n/a       0   65,854 9,774
    r15_new_steppings      9f3ed2f ECO (C)      +32.9  0      +10.9   n/a       0   65,909 9,782
    r15_new_steppings      9f3ed2f start (FM)   -37.8  -629.7 +10.9   n/a       n/a 65,909 9,782
+   r15_new_steppings      c528278 timing (F)   -2.0   -3.9   +9.1    n/a       n/a n/a    n/a
    r15_new_steppings      9f3ed2f ECO round 3  +10.3  0      +12.0   n/a       0   66,250 9,807
    r16_steppings_signoff  9f3ed2f sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
    r16_steppings_signoff  fa0b720 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
@@ -59,7 +60,8 @@ the speed grade's 0.889 ns. The start (F) row is sign-off's timing of the
 contested-flag database at 0.889 ns (``--only slack,electrical``), and the
 start (FM) row the flow's survey of the new one under the model. The timing
 (PM) row is sign-off's timing of release 1.2's production database under the
-model. The ECO (C) row of r15 is the contested-flag stage's own timing, which
+model, and the timing (F) row of r15 sign-off's timing of the speed grade's
+round 1 as first built, which decided round 2. The ECO (C) row of r15 is the contested-flag stage's own timing, which
 does not read the model. The ECO
 round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
 on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
