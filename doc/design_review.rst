@@ -282,8 +282,12 @@ the bench run or flow step that covers it. Bench runs are runs of
      - The generator takes the timer's own cell delays at each corner (SS
        1.4976, late derate 1.573, access 343 ps). Under it the base misses by
        13.9 ps and round 1 by 52.9 ps, and round 2 was planned from those
-       figures.
-     - ``make sram-model``, sign-off's timing of base and round 1 (run r14)
+       figures. The review's timed 1.52 leaves out each write path's launch
+       register arc, which the generator counts as a stage: on the same 740
+       paths without that arc the generator's sums give 1.5188, and with it
+       1.4976 (run r17). The specification states the difference.
+     - ``make sram-model``, sign-off's timing of base and round 1 (run r14);
+       the two sums on the generator's reports (run r17)
    * - W2
      - The SRAM's check values follow the delay factor, but the kit's
        registers change their hold times between TT and FF by 0.6 to 1.7

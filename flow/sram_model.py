@@ -85,6 +85,25 @@ def corner_sums(reports, macro):
     return sums, stages_used, left_out
 
 
+def launch_arcs(folder, macro):
+    """For the paths that the factors count: the sums at each corner of the launch registers'
+    clock-to-output arcs (from a CLK pin), and of the other stages. Printed only, to show how
+    much the factor owes to the registers that start the write paths."""
+    split = {}
+    for side in ("read", "write"):
+        reports = {corner: parse_report(f"{folder}/{side}_{corner}.rpt", macro) for corner in CORNERS}
+        launch, rest = dict.fromkeys(CORNERS, 0.0), dict.fromkeys(CORNERS, 0.0)
+        for endpoint, stages in reports["tt"].items():
+            others = [reports[corner].get(endpoint) for corner in CORNERS[1:]]
+            if not stages or any(other is None or signature(other) != signature(stages) for other in others):
+                continue
+            for corner in CORNERS:
+                for stage in reports[corner][endpoint]:
+                    (launch if stage[2] == "CLK" else rest)[corner] += stage[5]
+        split[side] = (launch, rest)
+    return split
+
+
 def summary(sums, left_out):
     tt = sum(item["tt"] for item in sums)
     ratios = {corner: [item[corner] / item["tt"] for item in sums] for corner in ("ss", "ff")}
@@ -236,6 +255,11 @@ def main():
         print("%-6s %4d paths (%d left out)  SS %.4f (%.3f to %.3f)  FF %.4f (%.3f to %.3f)" % (
             name, result["paths"], result["left_out"], result["ss"], *result["ss_range"], result["ff"],
             *result["ff_range"]))
+    for name, (launch, rest) in launch_arcs(args.reports, args.macro).items():
+        if launch["tt"]:
+            print("%-6s launch register arcs SS %.4f FF %.4f; the other stages SS %.4f FF %.4f (not used)" % (
+                name, launch["ss"] / launch["tt"], launch["ff"] / launch["tt"], rest["ss"] / rest["tt"],
+                rest["ff"] / rest["tt"]))
     print("factors: SS %.4f FF %.4f" % (factors["ss"], factors["ff"]))
     for corner, row in table.items():
         print("%-4s delay early %.4f late %.4f, checks early %.4f late %.4f" % (
