@@ -37,14 +37,15 @@ the ten SRAMs. They sit on the match cells' carry chains in the middle of the
 die, on the window SRAMs' read paths below the north band, at the window
 SRAMs' clock pins, and on the counters' increment logic near the south band.
 
-**Status: release 1.3 is being prepared; release 1.2 (commit e0270d1) is the
-last release.** Under the SRAM corner model, the new steppings of production,
-contested-flag and the speed grade passed the whole sign-off (SIGNOFF PASS) in
-run r16, and the project's own checks passed on each. The base is the frozen
-database of release 1.2: under the model it misses setup at SS by 13.9 ps on
-seven window-SRAM reads (run r14), so its sign-off is open (`tb/pending`,
-`kerria_icu:slack:setup/func/SS`) and it is not changed. The release run of
-release 1.3 from a clean checkout has not been made yet.
+**Status: release 1.3 is commit e4f7042.** Its release run (r18) rebuilt all
+four revisions from a clean checkout. Under the SRAM corner model, the new
+steppings of production, contested-flag and the speed grade passed the whole
+sign-off with the release bars (SIGNOFF PASS), and the project's own checks
+passed on each. The base is the frozen database of release 1.2: under the
+model it misses setup at SS by 13.9 ps on seven window-SRAM reads (runs r14
+and r18), so it is not signed off in release 1.3. Its sign-off is open
+(`tb/pending`, `kerria_icu:slack:setup/func/SS`), it is judged without the
+release bars, and it is not changed.
 
 The production stepping was made from the routed base database by two ECO
 rounds: 34 hold buffers (round 1), and under the model five window-SRAM clock
@@ -68,34 +69,35 @@ in `tb/pending`, and the release notes are below.
 
 ## Targets and results
 
-Each figure names its run and that run's commit. r16 is the whole sign-off of
-the release 1.3 steppings under the SRAM corner model, each from the working
-tree at the commit named, and r13 the release run of release 1.2. Figures
-marked (est.) rest on the 4 mW per SRAM that the specification gives for
-analysis. SRAM-bound paths rest on the corner model of the SRAM's typical
-view, and the worst setup path at SS is an SRAM read in every stepping of
-release 1.3 (r16).
+Each figure names its run and that run's commit. r18 is the release run of
+release 1.3 from a clean checkout of commit e4f7042, with the release bars on
+the three steppings, r17 the DRC windows of contested-flag and the speed
+grade, r16 the whole sign-off that r18 repeated, and r13 the release run of
+release 1.2. Figures marked (est.) rest on the 4 mW per SRAM that the
+specification gives for analysis. SRAM-bound paths rest on the corner model
+of the SRAM's typical view, and the worst setup path at SS is an SRAM read in
+every revision (r18).
 
 | target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns | speed grade, 0.889 ns |
 |---|---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r16 (fa0b720) | all pass, r16 (9f3ed2f) | all pass with the patched bench, r16 (fa0b720) | all pass with the patched bench, r16 (fa0b720) |
-| throughput | at least 1.0 frame per cycle | 1.0, r16 (fa0b720) | 1.0, r16 (9f3ed2f) | 1.0, r16 (fa0b720) | 1.0, r16 (fa0b720) |
-| latency, input pins to output pins | at most 10 cycles | 10, r16 (fa0b720) | 10, r16 (9f3ed2f) | 10, r16 (fa0b720) | 10, r16 (fa0b720) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r16 (fa0b720) | 100%, 99.2%, r16 (9f3ed2f) | 100%, 99.2%, r16 (fa0b720) | 100%, 99.2%, r16 (fa0b720) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r16 (fa0b720) | 29 of 30, 20 of 20, r16 (9f3ed2f) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r16 (fa0b720) | 29 of 30, 20 of 20, r16 (fa0b720) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r18 (e4f7042) | all pass, r18 (e4f7042) | all pass with the patched bench, r18 (e4f7042) | all pass with the patched bench, r18 (e4f7042) |
+| throughput | at least 1.0 frame per cycle | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) |
+| latency, input pins to output pins | at most 10 cycles | 10, r18 (e4f7042) | 10, r18 (e4f7042) | 10, r18 (e4f7042) | 10, r18 (e4f7042) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r18 (e4f7042) | 29 of 30, 20 of 20, r18 (e4f7042) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r18 (e4f7042) | 29 of 30, 20 of 20, r18 (e4f7042) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist | the base's netlist |
 | starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan | the base's floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, r16 (fa0b720) | unchanged (frozen check), r16 (9f3ed2f) | unchanged (frozen check), r16 (fa0b720) | unchanged (frozen check), r16 (fa0b720) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement | the base's placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | -13.9 ps, SRAM read, under the model (open, kept frozen), r16 (fa0b720); +81.7 ps under release 1.2's 10%, r13 (e0270d1) | +15.2 ps, SRAM read, r16 (9f3ed2f) | +15.2 ps, SRAM read, r16 (fa0b720) | +10.8 ps, SRAM read, r16 (fa0b720) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r16 (fa0b720) | +10.7 ps at FF, r16 (9f3ed2f) | +9.1 ps at FF, r16 (fa0b720) | +10.6 ps at FF, r16 (fa0b720) |
-| SLVT share of cells | at most 35% | 0.5%, r13 own checks (e0270d1) | 0.6%, r16 own checks (9f3ed2f) | 0.6%, r16 own checks (9f3ed2f) | 1.1%, r16 own checks (9f3ed2f) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r16 (fa0b720) | 21.3 ps, 45.8 ps, r16 (9f3ed2f) | 21.3 ps, 45.8 ps, r16 (fa0b720) | 24.8 ps, 45.8 ps, r16 (fa0b720) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 241 of 315 windows in 16 draws, r13 (e0270d1) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 241 of 315 windows in 16 draws, r16 (9f3ed2f) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour | pass; 63 of 315 windows in the whole run, r16 (fa0b720); the kit's deck on the other 252 ran past its hour |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r16 (fa0b720) | VDD 2.59%, VSS 2.59% (est.), r16 (9f3ed2f) | VDD 2.59%, VSS 2.59% (est.), r16 (fa0b720) | VDD 2.69%, VSS 2.66% (est.), r16 (fa0b720) |
-| power on the workload, TT | recorded | 121.4 mW (est.), r16 (fa0b720) | 124.8 mW (est.), r16 (9f3ed2f) | 124.8 mW (est.), r16 (fa0b720) | 129.9 mW (est.), r16 (fa0b720) |
-| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r16 own checks (9f3ed2f) | 65 (0.10%) against production, r16 own checks (9f3ed2f) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r16 own checks (9f3ed2f) |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (28 passed, slack open), r16 (fa0b720); SIGNOFF PASS under release 1.2's constraints, r13 (e0270d1) | SIGNOFF PASS, r16 (9f3ed2f) | SIGNOFF PASS, r16 (fa0b720) | SIGNOFF PASS, r16 (fa0b720) |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | -13.9 ps, SRAM read, under the model (open, kept frozen), r18 (e4f7042); +81.7 ps under release 1.2's 10%, r13 (e0270d1) | +15.2 ps, SRAM read, r18 (e4f7042) | +15.2 ps, SRAM read, r18 (e4f7042) | +10.8 ps, SRAM read, r18 (e4f7042) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r18 (e4f7042) | +10.7 ps at FF, r18 (e4f7042) | +9.1 ps at FF, r18 (e4f7042) | +10.6 ps at FF, r18 (e4f7042) |
+| SLVT share of cells | at most 35% | 0.5%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 1.1%, r18 own checks (e4f7042) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 24.8 ps, 45.8 ps, r18 (e4f7042) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 241 of 315 windows in 16 draws, r13 (e0270d1) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 241 of 315 windows in 16 draws, r18 (e4f7042) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 63 of 315 windows in the whole run, r18 (e4f7042); the kit's deck on the other 252 ran past its hour | pass; 63 of 315 windows in the whole run, r18 (e4f7042); the kit's deck on the other 252 ran past its hour |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.69%, VSS 2.66% (est.), r18 (e4f7042) |
+| power on the workload, TT | recorded | 121.4 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 129.9 mW (est.), r18 (e4f7042) |
+| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r18 own checks (e4f7042) | 65 (0.10%) against production, r18 own checks (e4f7042) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r18 own checks (e4f7042) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed, slack open; judged without the release bars), r18 (e4f7042); SIGNOFF PASS under release 1.2's constraints, r13 (e0270d1) | SIGNOFF PASS with the release bars (31 passed), r18 (e4f7042) | SIGNOFF PASS with the release bars (32 passed), r18 (e4f7042) | SIGNOFF PASS with the release bars (31 passed), r18 (e4f7042) |
 
 ## What is closed and what is open
 
@@ -122,9 +124,9 @@ Closed:
 Open:
 
 - The base revision, frozen as released in 1.2, misses setup at SS under the
-  SRAM corner model by 13.9 ps on seven window-SRAM reads (run r14). It is
-  not changed, and its sign-off under the model is open.
-- The release run of release 1.3 from a clean checkout.
+  SRAM corner model by 13.9 ps on seven window-SRAM reads (runs r14 and r18).
+  It is not changed, its sign-off under the model is open, and release 1.3
+  does not sign it off.
 - The sign-off DRC deck draws its windows by their content and never reaches
   those over the SRAMs. On the base, 16 draws checked 241 of the 315 windows,
   and the project's own run of the kit's deck stood in for the other 74 (run
@@ -162,7 +164,7 @@ Open:
 | `make drc-undrawn`, `make drc-undrawn-eco`, `make drc-undrawn-contested`, `make drc-undrawn-fast`, `make drc-undrawn-selftest` | the kit's DRC deck on a revision's windows that no sign-off draw reached, judged against the rules of the drawn windows, and its broken case |
 | `make sram-model`, `make sram-model-selftest` | the SRAM corner model from the production database of release 1.2, held to the committed `constraints/sram_model.sdc` and `doc/sram_model.rst`, and its broken cases |
 | `make eco-survey` | the timing survey under the model of production rounds 1 and 2 |
-| `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
+| `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars, which the frozen base is judged without) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
 needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
@@ -170,14 +172,16 @@ KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
 
-## Release 1.3 (in preparation)
+## Release 1.3
 
-Release 1.3 times the SRAM with the corner model of the specification in
-every revision. The model's factors (SS 1.4976, FF 0.7259 against TT) come
-from the timer's cell delays on the SRAM's own read and write paths at each
-corner, and with 5% OCV and the 10% floor the SRAM's access at SS is 343 ps,
-where release 1.2 timed 240 ps. Production, contested-flag and the speed grade
-of release 1.3 are new steppings:
+Release 1.3 is commit e4f7042. It times the SRAM with the corner model of the
+specification in every revision. The model's factors (SS 1.4976, FF 0.7259
+against TT) come from the timer's cell delays on the SRAM's own read and
+write paths at each corner, and with 5% OCV and the 10% floor the SRAM's
+access at SS is 343 ps, where release 1.2 timed 240 ps. `make sram-model`
+derives it again and holds it to the committed `constraints/sram_model.sdc`.
+Production, contested-flag and the speed grade of release 1.3 are new
+steppings:
 
 - Production: ECO round 2 on the routed database of release 1.2, with five
   window-SRAM clock buffers re-tapped one or two levels up the clock tree, 38
@@ -191,10 +195,26 @@ of release 1.3 are new steppings:
   read at SS went from -37.8 ps in the flow's timing to +10.8 ps in
   sign-off.
 
+Each revision's views now include `kerria_icu_sram_model.sdc`, which a
+chip's timing must read with the block's constraints (integration notes).
+
 The base is release 1.2's, unchanged, and `make` rebuilds it byte for byte
-(its layout stages do not read the model). Release 1.2's databases stay
-buildable from its commit. Views of one release must not be mixed with those
-of the other.
+(its layout stages do not read the model). Under the model it misses setup at
+SS by 13.9 ps, so release 1.3 does not sign it off: `make signoff` judges it
+without the release bars, and its verdict is SIGNOFF OPEN. Under the model,
+the production stepping at 1.0625 GHz is the signed-off database with the
+requirements' function. Release 1.2's databases stay buildable from its commit.
+Views of one release must not be mixed with those of the other.
+
+Its release run (r18): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit e4f7042 gave SIGNOFF PASS with the release bars on
+production, contested-flag and the speed grade, SIGNOFF OPEN on the base
+(its pending row only), and passed the project's own checks on all four, in
+128 minutes on 8 jobs, with exit 0. The four final DEFs were those that runs
+r15 and r16 judged, byte for byte. Commits after e4f7042 record these
+results, add the DRC windows of contested-flag and the speed grade (run r17),
+and make the SRAM model's generator print the share of the write paths'
+launch registers, which leaves the model and every design file unchanged.
 
 ## Release 1.2
 
