@@ -50,6 +50,8 @@ named in the first column.
    r16_steppings_signoff  fa0b720 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
    r16_steppings_signoff  fa0b720 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
    r16_steppings_signoff  fa0b720 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
+   r17_drc_windows_factor f90f29c start (F)    -36.8  -393.4 +9.1    n/a       n/a 65,909 9,782
+   r17_drc_windows_factor f90f29c timing (F)   -2.0   -3.9   +10.6   n/a       n/a n/a    n/a
    r18_release_1_3        e4f7042 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    r18_release_1_3        e4f7042 sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
    r18_release_1_3        e4f7042 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
@@ -65,7 +67,9 @@ contested-flag database at 0.889 ns (``--only slack,electrical``), and the
 start (FM) row the flow's survey of the new one under the model. The timing
 (PM) row is sign-off's timing of release 1.2's production database under the
 model, and the timing (F) row of r15 sign-off's timing of the speed grade's
-round 1 as first built, which decided round 2. The ECO (C) row of r15 is the contested-flag stage's own timing, which
+round 1 as first built, which decided round 2. In r17 the start (F) and
+timing (F) rows are sign-off's timing of the speed grade's start and of its
+round 1 as built, under the model. The ECO (C) row of r15 is the contested-flag stage's own timing, which
 does not read the model. The ECO
 round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
 on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock

@@ -61,10 +61,10 @@ proved equivalent to the patched RTL. The netlist of base and production is
 frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
 203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
 the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
-a sample of the die's 315 windows, so more draws were run on the GDS of base
-and production, and the windows that no draw reaches there were checked by
-the project's own run of the kit's deck. On contested-flag and the speed grade
-of release 1.3 that is still to do (see the table). Open items and weaknesses of the bench are listed
+a sample of the die's 315 windows, so 15 more draws were run on the GDS of
+every revision, and the windows that no draw reaches (73 or 74) were checked
+by the project's own run of the kit's deck, with no marker beyond the stock
+rules (runs r16 and r17). Open items and weaknesses of the bench are listed
 in `tb/pending`, and the release notes are below.
 
 ## Targets and results
@@ -93,7 +93,7 @@ every revision (r18).
 | hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r18 (e4f7042) | +10.7 ps at FF, r18 (e4f7042) | +9.1 ps at FF, r18 (e4f7042) | +10.6 ps at FF, r18 (e4f7042) |
 | SLVT share of cells | at most 35% | 0.5%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 1.1%, r18 own checks (e4f7042) |
 | clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 24.8 ps, 45.8 ps, r18 (e4f7042) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass; 241 of 315 windows in 16 draws, r13 (e0270d1) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 241 of 315 windows in 16 draws, r18 (e4f7042) and 15 seeds, the other 74 by the kit's deck with no marker beyond those rules, r16 | pass; 63 of 315 windows in the whole run, r18 (e4f7042); the kit's deck on the other 252 ran past its hour | pass; 63 of 315 windows in the whole run, r18 (e4f7042); the kit's deck on the other 252 ran past its hour |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r18 (e4f7042); 241 of 315 windows in 16 draws and the other 74 by the kit's deck with no marker beyond the stock rules, r16 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r16 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r17 | pass, r18 (e4f7042); 242 windows in 16 draws and the other 73 by the kit's deck with no marker beyond the stock rules, r17 |
 | static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.69%, VSS 2.66% (est.), r18 (e4f7042) |
 | power on the workload, TT | recorded | 121.4 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 129.9 mW (est.), r18 (e4f7042) |
 | touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r18 own checks (e4f7042) | 65 (0.10%) against production, r18 own checks (e4f7042) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r18 own checks (e4f7042) |
@@ -128,11 +128,10 @@ Open:
   It is not changed, its sign-off under the model is open, and release 1.3
   does not sign it off.
 - The sign-off DRC deck draws its windows by their content and never reaches
-  those over the SRAMs. On the base, 16 draws checked 241 of the 315 windows,
-  and the project's own run of the kit's deck stood in for the other 74 (run
-  r16), and the same on production. Contested-flag and the speed grade of
-  release 1.3 have only their whole run's 63 windows checked: the stand-in on
-  the other 252 ran past its hour on both, so their seeds must run first.
+  those over the SRAMs. On each revision 16 draws checked 241 of the 315
+  windows (242 on the speed grade), and the project's own run of the kit's
+  deck stood in for the other 74 (73), with no marker beyond the stock rules
+  (runs r16 and r17). That stand-in is not the sign-off command's check.
 - Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
   (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (run r16).
   The base and the contested-flag revision keep endpoints under the 10 ps
