@@ -88,6 +88,13 @@ Each revision of release 1.3 is a new stepping of the one in release 1.2 with
 the same name, except the base, which is unchanged. Views of release 1.2 must
 not be mixed with those of release 1.3.
 
+Release 1.3 does not sign off the base. Under the SRAM corner model its
+window-SRAM reads into ``bounds[8]`` and ``bounds[9]`` miss setup at SS by
+up to 13.9 ps at 0.980 ns (seven endpoints), and the database is kept as
+released in 1.2. The production stepping has the base's function, ports and
+bit 27 at 0, and is signed off under the model at 0.941 ns. The README keeps
+the status of each revision.
+
 Pins
 ====
 

@@ -112,14 +112,16 @@ Closed:
   (`make sram-model`), the model in every revision's constraints and
   hand-off views, and review rows W1 to W9 (run r14)
 - production round 2 under the model: clock re-taps, swaps and hold buffers
-  planned from the survey, and its sign-off (runs r14, r16)
+  planned from the survey, and its sign-off (runs r14, r16, r18)
 - the contested flag: interface, RTL and bench patches, the gate-level patch
   and its ECO stage, both equivalence proofs, review rows U1 to U3, and its
-  sign-off on the new production stepping (runs r10, r15, r16)
+  sign-off on the new production stepping (runs r10, r15, r16, r18)
 - the speed grade at 0.889 ns under the model: three ECO rounds planned from
-  the timing survey, and its sign-off (runs r15, r16)
+  the timing survey, and its sign-off (runs r15, r16, r17, r18)
 - scan shift through all 16 chains and the four-state reset check on every
   routed netlist
+- release 1.3: the release run from a clean checkout, with the release bars
+  on production, contested-flag and the speed grade (run r18)
 
 Open:
 
@@ -133,13 +135,16 @@ Open:
   deck stood in for the other 74 (73), with no marker beyond the stock rules
   (runs r16 and r17). That stand-in is not the sign-off command's check.
 - Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
-  (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (run r16).
+  (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (runs r16
+  and r18).
   The base and the contested-flag revision keep endpoints under the 10 ps
   that the flow repairs to, and the contested-flag stage repairs no hold
   (`hold_margin_ff`). The sign-off limit is zero.
 - The SRAM corner model is a proxy for a characterized view: its hold check
-  at FF keeps the 10% floor, and its output slew is not scaled
-  (`sram_model_proxy`).
+  at FF keeps the 10% floor, its output slew is not scaled, and its write
+  factor counts the launch registers' arcs, without which it would be 1.5188
+  in place of 1.4976, about 5 ps more on the access at SS by arithmetic
+  (`sram_model_proxy`, run r17).
 - The drop analysis holds for bumps at the listed sites only (integration
   notes, Power).
 
