@@ -69,7 +69,7 @@ def signature(stages):
 
 def corner_sums(reports, macro):
     """Per path that runs through the same pins at every corner: the sum of its cell delays at
-    each corner; and the number of paths left out because their worst path takes other pins at
+    each corner, and of its launch register's arc alone; and the number of paths left out because their worst path takes other pins at
     some corner or holds no cell"""
     by_corner = {corner: parse_report(path, macro) for corner, path in reports.items()}
     sums, stages_used, left_out = [], [], 0
@@ -78,38 +78,27 @@ def corner_sums(reports, macro):
         if not stages or any(other is None or signature(other) != signature(stages) for other in others):
             left_out += 1
             continue
-        sums.append({corner: sum(stage[5] for stage in by_corner[corner][endpoint]) for corner in CORNERS})
+        item = {corner: sum(stage[5] for stage in by_corner[corner][endpoint]) for corner in CORNERS}
+        # the launch register's clock-to-output arc (from a CLK pin), printed apart only
+        item.update({f"launch_{corner}": sum(stage[5] for stage in by_corner[corner][endpoint]
+                                             if stage[2] == "CLK") for corner in CORNERS})
+        sums.append(item)
         stages_used.extend(stages)
     if not sums:
         raise ValueError(f"no path has the same stages at every corner in {reports['tt']}")
     return sums, stages_used, left_out
 
 
-def launch_arcs(folder, macro):
-    """For the paths that the factors count: the sums at each corner of the launch registers'
-    clock-to-output arcs (from a CLK pin), and of the other stages. Printed only, to show how
-    much the factor owes to the registers that start the write paths."""
-    split = {}
-    for side in ("read", "write"):
-        reports = {corner: parse_report(f"{folder}/{side}_{corner}.rpt", macro) for corner in CORNERS}
-        launch, rest = dict.fromkeys(CORNERS, 0.0), dict.fromkeys(CORNERS, 0.0)
-        for endpoint, stages in reports["tt"].items():
-            others = [reports[corner].get(endpoint) for corner in CORNERS[1:]]
-            if not stages or any(other is None or signature(other) != signature(stages) for other in others):
-                continue
-            for corner in CORNERS:
-                for stage in reports[corner][endpoint]:
-                    (launch if stage[2] == "CLK" else rest)[corner] += stage[5]
-        split[side] = (launch, rest)
-    return split
-
-
 def summary(sums, left_out):
     tt = sum(item["tt"] for item in sums)
     ratios = {corner: [item[corner] / item["tt"] for item in sums] for corner in ("ss", "ff")}
+    launch = {corner: sum(item[f"launch_{corner}"] for item in sums) for corner in CORNERS}
+    rest = {corner: sum(item[corner] for item in sums) - launch[corner] for corner in CORNERS}
     return {
         "paths": len(sums),
         "left_out": left_out,
+        "launch": launch,
+        "rest": rest,
         "ss": sum(item["ss"] for item in sums) / tt,
         "ff": sum(item["ff"] for item in sums) / tt,
         "ss_range": (min(ratios["ss"]), max(ratios["ss"])),
@@ -255,7 +244,8 @@ def main():
         print("%-6s %4d paths (%d left out)  SS %.4f (%.3f to %.3f)  FF %.4f (%.3f to %.3f)" % (
             name, result["paths"], result["left_out"], result["ss"], *result["ss_range"], result["ff"],
             *result["ff_range"]))
-    for name, (launch, rest) in launch_arcs(args.reports, args.macro).items():
+    for name, result in results.items():
+        launch, rest = result["launch"], result["rest"]
         if launch["tt"]:
             print("%-6s launch register arcs SS %.4f FF %.4f; the other stages SS %.4f FF %.4f (not used)" % (
                 name, launch["ss"] / launch["tt"], launch["ff"] / launch["tt"], rest["ss"] / rest["tt"],
