@@ -69,8 +69,8 @@ def signature(stages):
 
 def corner_sums(reports, macro):
     """Per path that runs through the same pins at every corner: the sum of its cell delays at
-    each corner, and of its launch register's arc alone; and the number of paths left out because their worst path takes other pins at
-    some corner or holds no cell"""
+    each corner, and of its launch register's arc alone; and the number of paths left out
+    because their worst path takes other pins at some corner or holds no cell"""
     by_corner = {corner: parse_report(path, macro) for corner, path in reports.items()}
     sums, stages_used, left_out = [], [], 0
     for endpoint, stages in by_corner["tt"].items():
