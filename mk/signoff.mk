@@ -56,6 +56,9 @@ signoff-own:
 # draws on the speed grade's GDS whose windows were listed first (run r12), to reach the most
 # windows; every revision takes the same list.
 DRC_SEEDS := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55
+# The other seeds of that listing that reach a window more (run r19), drawn on production and the
+# speed grade, the two revisions that release 1.3 made again by timing rounds
+DRC_MORE_SEEDS := 72 121 80 68 69 51 63 73 76 110 112 78 127
 FROZEN_DIE = $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
 DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
 
@@ -63,15 +66,16 @@ DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
 # A rule that fires there fails unless it also fires in the drawn windows that sign-off passed.
 DRC_UNDRAWN = python3 checks/drc_undrawn.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die $(FROZEN_DIE)
 
-# $(call drc_every_window,SUFFIX,CONFIG NAME,FOLDER PREFIX,GDS): drc-seeds-SUFFIX draws the seeds,
-# drc-undrawn-SUFFIX checks the windows that neither they nor the whole run reached
+# $(call drc_every_window,SUFFIX,CONFIG NAME,FOLDER PREFIX,GDS[,MORE SEEDS]): drc-seeds-SUFFIX draws
+# the seeds, drc-undrawn-SUFFIX checks the windows that neither they nor the whole run reached
 define drc_every_window
 .PHONY: drc-seeds$(1) drc-undrawn$(1)
-DRC_RUNS$(1) = $(BUILD)/signoff/$(2) $(foreach seed,$(DRC_SEEDS),$(BUILD)/signoff/$(3)_$(seed))
+DRC_SEED_LIST$(1) = $$(DRC_SEEDS) $(5)
+DRC_RUNS$(1) = $(BUILD)/signoff/$(2) $$(foreach seed,$$(DRC_SEED_LIST$(1)),$(BUILD)/signoff/$(3)_$$(seed))
 
 drc-seeds$(1):
 	@status=0; \
-	for seed in $(DRC_SEEDS); do \
+	for seed in $$(DRC_SEED_LIST$(1)); do \
 	  signoff run signoff/$(2).toml --only drc --seed $$$$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(3)_$$$$seed || status=1; \
 	done; \
 	$(DRC_WINDOWS) $$(DRC_RUNS$(1)) || status=1; \
@@ -84,9 +88,9 @@ endef
 # The revisions' folders are named in mk/eco.mk and later files, so the GDS is named when the
 # recipe runs.
 $(eval $(call drc_every_window,,$(TOP),drc_base,$$(LAYOUT_DIR)/final.gds))
-$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds))
+$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds,$(DRC_MORE_SEEDS)))
 $(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_LAYOUT)/final.gds))
-$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
+$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds,$(DRC_MORE_SEEDS)))
 
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 

@@ -52,10 +52,14 @@ named in the first column.
    r16_steppings_signoff  fa0b720 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    r17_drc_windows_factor f90f29c start (F)    -36.8  -393.4 +9.1    n/a       n/a 65,909 9,782
    r17_drc_windows_factor f90f29c timing (F)   -2.0   -3.9   +10.6   n/a       n/a n/a    n/a
+   r17_drc_windows_factor f90f29c DRC (C)      n/a    n/a    n/a     n/a       0   65,909 9,782
+   r17_drc_windows_factor f90f29c DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
    r18_release_1_3        e4f7042 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    r18_release_1_3        e4f7042 sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
    r18_release_1_3        e4f7042 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
    r18_release_1_3        e4f7042 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
+   r19_drc_more_seeds     25fe4fd DRC (P)      n/a    n/a    n/a     n/a       0   65,854 9,774
+   r19_drc_more_seeds     25fe4fd DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The
@@ -69,7 +73,9 @@ start (FM) row the flow's survey of the new one under the model. The timing
 model, and the timing (F) row of r15 sign-off's timing of the speed grade's
 round 1 as first built, which decided round 2. In r17 the start (F) and
 timing (F) rows are sign-off's timing of the speed grade's start and of its
-round 1 as built, under the model. The ECO (C) row of r15 is the contested-flag stage's own timing, which
+round 1 as built, under the model. The DRC rows of r17 and r19 are the
+further sign-off draws of the DRC windows and the kit's deck on the windows
+that no draw reached, on the revision marked. The ECO (C) row of r15 is the contested-flag stage's own timing, which
 does not read the model. The ECO
 round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
 on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock

@@ -61,18 +61,19 @@ proved equivalent to the patched RTL. The netlist of base and production is
 frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
 203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
 the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
-a sample of the die's 315 windows, so 15 more draws were run on the GDS of
-every revision, and the windows that no draw reaches (73 or 74) were checked
-by the project's own run of the kit's deck, with no marker beyond the stock
-rules (runs r16 and r17). Open items and weaknesses of the bench are listed
+a sample of the die's 315 windows, so more draws were run on the GDS of
+every revision (15 seeds, and 28 on production and the speed grade), and the
+windows that no draw reaches (74 on base and contested-flag, 59 on the other
+two) were checked by the project's own run of the kit's deck, with no marker
+beyond the stock rules (runs r16, r17 and r19). Open items and weaknesses of the bench are listed
 in `tb/pending`, and the release notes are below.
 
 ## Targets and results
 
 Each figure names its run and that run's commit. r18 is the release run of
 release 1.3 from a clean checkout of commit e4f7042, with the release bars on
-the three steppings, r17 the DRC windows of contested-flag and the speed
-grade, r16 the whole sign-off that r18 repeated, and r13 the release run of
+the three steppings, r17 and r19 the DRC windows of the steppings, r16 the
+whole sign-off that r18 repeated, and r13 the release run of
 release 1.2. Figures marked (est.) rest on the 4 mW per SRAM that the
 specification gives for analysis. SRAM-bound paths rest on the corner model
 of the SRAM's typical view, and the worst setup path at SS is an SRAM read in
@@ -93,7 +94,7 @@ every revision (r18).
 | hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r18 (e4f7042) | +10.7 ps at FF, r18 (e4f7042) | +9.1 ps at FF, r18 (e4f7042) | +10.6 ps at FF, r18 (e4f7042) |
 | SLVT share of cells | at most 35% | 0.5%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 1.1%, r18 own checks (e4f7042) |
 | clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 24.8 ps, 45.8 ps, r18 (e4f7042) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r18 (e4f7042); 241 of 315 windows in 16 draws and the other 74 by the kit's deck with no marker beyond the stock rules, r16 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r16 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r17 | pass, r18 (e4f7042); 242 windows in 16 draws and the other 73 by the kit's deck with no marker beyond the stock rules, r17 |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r18 (e4f7042); 241 of 315 windows in 16 draws and the other 74 by the kit's deck with no marker beyond the stock rules, r16 | pass, r18 (e4f7042); 256 of 315 windows in 29 draws and the other 59 by the kit's deck with no marker beyond the stock rules, r19 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r17 | pass, r18 (e4f7042); 256 windows in 29 draws and the other 59 by the kit's deck, as for production, r19 |
 | static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.69%, VSS 2.66% (est.), r18 (e4f7042) |
 | power on the workload, TT | recorded | 121.4 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 129.9 mW (est.), r18 (e4f7042) |
 | touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r18 own checks (e4f7042) | 65 (0.10%) against production, r18 own checks (e4f7042) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r18 own checks (e4f7042) |
@@ -130,10 +131,11 @@ Open:
   It is not changed, its sign-off under the model is open, and release 1.3
   does not sign it off.
 - The sign-off DRC deck draws its windows by their content and never reaches
-  those over the SRAMs. On each revision 16 draws checked 241 of the 315
-  windows (242 on the speed grade), and the project's own run of the kit's
-  deck stood in for the other 74 (73), with no marker beyond the stock rules
-  (runs r16 and r17). That stand-in is not the sign-off command's check.
+  those over the SRAMs. On base and contested-flag 16 draws checked 241 of
+  the 315 windows, and on production and the speed grade 29 draws checked
+  256, as many as 80 listed draws reach. The project's own run of the kit's
+  deck stood in for the other 74 or 59, with no marker beyond the stock rules
+  (runs r16, r17 and r19). That stand-in is not the sign-off command's check.
 - Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
   (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (runs r16
   and r18).
@@ -216,7 +218,8 @@ production, contested-flag and the speed grade, SIGNOFF OPEN on the base
 (its pending row only), and passed the project's own checks on all four, in
 128 minutes on 8 jobs, with exit 0. The four final DEFs were those that runs
 r15 and r16 judged, byte for byte. Commits after e4f7042 record these
-results, add the DRC windows of contested-flag and the speed grade (run r17),
+results, add the DRC windows of the steppings (runs r17 and r19) with 13
+more seeds for production and the speed grade in `mk/signoff.mk`,
 and make the SRAM model's generator print the share of the write paths'
 launch registers, which leaves the model and every design file unchanged.
 
