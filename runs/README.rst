@@ -52,14 +52,14 @@ named in the first column.
    r16_steppings_signoff  fa0b720 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    r17_drc_windows_factor f90f29c start (F)    -36.8  -393.4 +9.1    n/a       n/a 65,909 9,782
    r17_drc_windows_factor f90f29c timing (F)   -2.0   -3.9   +10.6   n/a       n/a n/a    n/a
-   r17_drc_windows_factor f90f29c DRC (C)      n/a    n/a    n/a     n/a       0   65,909 9,782
+   r17_drc_windows_factor aebe113 DRC (C)      n/a    n/a    n/a     n/a       0   65,909 9,782
    r17_drc_windows_factor f90f29c DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
    r18_release_1_3        e4f7042 sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
    r18_release_1_3        e4f7042 sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
    r18_release_1_3        e4f7042 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
    r18_release_1_3        e4f7042 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
-   r19_drc_more_seeds     25fe4fd DRC (P)      n/a    n/a    n/a     n/a       0   65,854 9,774
-   r19_drc_more_seeds     25fe4fd DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
+   r19_drc_more_seeds     147dc27 DRC (P)      n/a    n/a    n/a     n/a       0   65,854 9,774
+   r19_drc_more_seeds     147dc27 DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The

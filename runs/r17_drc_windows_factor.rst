@@ -9,7 +9,9 @@ The 15 seeds of ``DRC_SEEDS`` ran on the GDS of contested-flag (60d9def4)
 and of the speed grade (53663de6), each draw as ``signoff run
 signoff/NAME.toml --only drc --seed N -j 3`` in a folder of its own
 (``build/signoff/drc_contested_N``, ``build/signoff/drc_fast_N``), three to
-five at a time, beside the release run r18. Every draw passed:
+five at a time, beside the release run r18, from the working trees of
+commits e4f7042 to aebe113, which change neither the GDS nor the
+configurations. Every draw passed:
 
 .. code-block:: text
 

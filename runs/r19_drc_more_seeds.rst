@@ -11,7 +11,9 @@ seeds
 127) ran on the GDS of production (b3187e8e) and of the speed grade
 (53663de6), the two revisions that release 1.3 made again by timing rounds,
 each draw as ``signoff run signoff/NAME.toml --only drc --seed N -j 3`` in a
-folder of its own, five at a time, from the working tree of commit 25fe4fd.
+folder of its own, five at a time, from the working trees of commits e87b99a
+to 25fe4fd, which change neither the GDS nor the configurations. The
+stand-ins ran with ``mk/signoff.mk`` as committed in 147dc27.
 ``make drc-seeds-eco`` and ``make drc-seeds-fast`` now draw all 28 seeds, and
 ``make drc-undrawn-eco`` and ``make drc-undrawn-fast`` count all 28 draws
 with the whole run's. Base and contested-flag keep the 15 seeds (runs r16
@@ -64,7 +66,9 @@ stand-in markers, rules     13,218 in 3  13,220 in 3
 rules beyond drawn windows  0            0
 =========================== ============ ============
 
-Within that listing no further seed adds a window, so the draws stop here:
-what remains are windows that no listed draw reached (59 in the listing,
-most of them over the SRAMs), and the stand-in covers them. The
+In that listing, on release 1.2's speed grade, no other seed added a
+window, so the draws stop here. The other 51 listed seeds were not run on
+these two GDS, so whether one of them would draw a further window here is
+not known. The 59 windows left are as many as the listing never drew, most
+of them over the SRAMs, and the stand-in covers them. The
 'tool:' row keeps these counts.

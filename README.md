@@ -133,7 +133,8 @@ Open:
 - The sign-off DRC deck draws its windows by their content and never reaches
   those over the SRAMs. On base and contested-flag 16 draws checked 241 of
   the 315 windows, and on production and the speed grade 29 draws checked
-  256, as many as 80 listed draws reach. The project's own run of the kit's
+  256, as many as the 80 draws listed on release 1.2's speed grade reached
+  (the other 51 seeds of that listing were not run here). The project's own run of the kit's
   deck stood in for the other 74 or 59, with no marker beyond the stock rules
   (runs r16, r17 and r19). That stand-in is not the sign-off command's check.
 - Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
