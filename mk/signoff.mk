@@ -54,11 +54,16 @@ signoff-own:
 # More draws of the DRC windows on a revision's GDS, each in a run of its own, and the windows
 # that the draws covered together with the revision's whole run. The seeds were chosen from 79
 # draws on the speed grade's GDS whose windows were listed first (run r12), to reach the most
-# windows; every revision takes the same list.
-DRC_SEEDS := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55
-# The other seeds of that listing that reach a window more (run r19), drawn on production and the
-# speed grade, the two revisions that release 1.3 made again by timing rounds
-DRC_MORE_SEEDS := 72 121 80 68 69 51 63 73 76 110 112 78 127
+# windows: the first 15, then the 13 others of that listing that reach a window more (run r19).
+# Every revision takes the same 28.
+DRC_SEEDS := 41 90 71 82 54 49 57 91 70 44 46 118 75 116 55 \
+	72 121 80 68 69 51 63 73 76 110 112 78 127
+# Draws side by side, each with its own thread count: DRC_PARALLEL=4 DRC_JOBS=3 keeps 12 cores
+# busy. DRC_DRAW names the seeds to draw, all of them by default; the windows are always counted
+# over every seed's folder.
+DRC_PARALLEL ?= 1
+DRC_JOBS ?= $(SIGNOFF_JOBS)
+DRC_DRAW ?= $(DRC_SEEDS)
 FROZEN_DIE = $(shell sed -n 's/^set frozen_die {\(.*\)}/\1/p' flow/settings.tcl)
 DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
 
@@ -66,18 +71,21 @@ DRC_WINDOWS = python3 checks/drc_windows.py --die $(FROZEN_DIE)
 # A rule that fires there fails unless it also fires in the drawn windows that sign-off passed.
 DRC_UNDRAWN = python3 checks/drc_undrawn.py --deck $(PLATFORM_DIR)/drc/asap7.lydrc --die $(FROZEN_DIE)
 
-# $(call drc_every_window,SUFFIX,CONFIG NAME,FOLDER PREFIX,GDS[,MORE SEEDS]): drc-seeds-SUFFIX draws
-# the seeds, drc-undrawn-SUFFIX checks the windows that neither they nor the whole run reached
+# $(call drc_every_window,SUFFIX,CONFIG NAME,FOLDER PREFIX,GDS): drc-seeds-SUFFIX draws the seeds,
+# each logged next to its folder, whose copy of the layout (267 MB) is removed since the windows
+# are read from its drc folder, and drc-undrawn-SUFFIX checks the windows that neither they nor
+# the whole run reached
 define drc_every_window
 .PHONY: drc-seeds$(1) drc-undrawn$(1)
-DRC_SEED_LIST$(1) = $$(DRC_SEEDS) $(5)
-DRC_RUNS$(1) = $(BUILD)/signoff/$(2) $$(foreach seed,$$(DRC_SEED_LIST$(1)),$(BUILD)/signoff/$(3)_$$(seed))
+DRC_RUNS$(1) = $(BUILD)/signoff/$(2) $$(foreach seed,$$(DRC_SEEDS),$(BUILD)/signoff/$(3)_$$(seed))
 
 drc-seeds$(1):
-	@status=0; \
-	for seed in $$(DRC_SEED_LIST$(1)); do \
-	  signoff run signoff/$(2).toml --only drc --seed $$$$seed -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(3)_$$$$seed || status=1; \
-	done; \
+	@$$(if $$(filter-out $$(DRC_SEEDS),$$(DRC_DRAW)),echo "drc-seeds$(1): not in DRC_SEEDS: $$(filter-out $$(DRC_SEEDS),$$(DRC_DRAW))"; exit 1;) \
+	status=0; \
+	printf '%s\n' $$(DRC_DRAW) | xargs -P $$(DRC_PARALLEL) -I '{}' sh -c \
+	  'signoff run signoff/$(2).toml --only drc --seed {} -j $$(DRC_JOBS) --out $(BUILD)/signoff/$(3)_{} \
+	     > $(BUILD)/signoff/$(3)_{}.log 2>&1; rc=$$$$?; rm -rf $(BUILD)/signoff/$(3)_{}/layout; echo "seed {}: exit $$$$rc, $$$$(grep -h "^SIGNOFF" $(BUILD)/signoff/$(3)_{}.log)"; exit $$$$rc' \
+	  || status=1; \
 	$(DRC_WINDOWS) $$(DRC_RUNS$(1)) || status=1; \
 	exit $$$$status
 
@@ -88,9 +96,9 @@ endef
 # The revisions' folders are named in mk/eco.mk and later files, so the GDS is named when the
 # recipe runs.
 $(eval $(call drc_every_window,,$(TOP),drc_base,$$(LAYOUT_DIR)/final.gds))
-$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds,$(DRC_MORE_SEEDS)))
+$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds))
 $(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_LAYOUT)/final.gds))
-$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds,$(DRC_MORE_SEEDS)))
+$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
 
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 
