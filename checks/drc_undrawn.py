@@ -3,6 +3,8 @@
 fails on any rule that fires there and in none of the drawn windows that sign-off passed."""
 
 import argparse
+import hashlib
+import json
 import math
 import os
 import re
@@ -31,6 +33,43 @@ def stock_rules(runs):
         with open(os.path.join(run, "drc", "violations.txt")) as violations:
             rules |= {line.split()[0] for line in violations if line.strip()}
     return rules
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def stale_draws(runs, def_file):
+    """Runs whose report does not show a passing DRC of the layout of this DEF: a draw of another
+    layout, or one that failed or did not finish, reached no window of this one. The DEF names
+    the layout, since the GDS written from it carries the time that it was written."""
+    wanted = sha256(def_file)
+    stale = []
+    for run in runs:
+        path = os.path.join(run, "report.json")
+        if not os.path.exists(path):
+            stale.append((run, "no report.json"))
+            continue
+        with open(path) as stream:
+            report = json.load(stream)
+        status = report.get("checks", {}).get("drc", {}).get("status")
+        # A run's inputs hold the start of its frozen check too, which has no GDS, so the drawn
+        # DEF is the one in the folder of the one GDS.
+        inputs = report.get("inputs", {})
+        gds_names = [name for name in inputs if name.endswith(".gds")]
+        drawn = [inputs[name] for name in inputs if name.endswith(".def") and len(gds_names) == 1
+                 and os.path.dirname(name) == os.path.dirname(gds_names[0])]
+        if status != "pass":
+            stale.append((run, f"its drc check is {status or 'missing'}"))
+        elif len(gds_names) != 1 or len(drawn) != 1:
+            stale.append((run, f"its inputs name {len(gds_names)} GDS and {len(drawn)} DEF beside them"))
+        elif drawn[0] != wanted:
+            stale.append((run, f"it drew another layout than {def_file}"))
+    return stale
 
 
 def window_box(place, pitch, width, height, margin):
@@ -99,6 +138,8 @@ def main():
     parser.add_argument("--margin", type=float, default=1.0, help="layout kept around each window, um")
     parser.add_argument("--out", required=True, help="folder for the clipped layout and the report")
     parser.add_argument("--timeout", type=int, default=3600, help="seconds the deck may take")
+    parser.add_argument("--def", dest="def_file",
+                        help="DEF of the layout that the draws ran on; by default final.def beside --gds")
     parser.add_argument("runs", nargs="+", help="output folders of passing sign-off runs that ran drc")
     args = parser.parse_args()
 
@@ -106,10 +147,18 @@ def main():
     columns, rows = math.ceil(width / args.window), math.ceil(height / args.window)
     # The draws split the die into equal windows, a little under the nominal size.
     pitch = (width / columns, height / rows)
+    checker = Checker()
+    def_file = args.def_file or os.path.join(os.path.dirname(args.gds), "final.def")
+    stale = stale_draws(args.runs, def_file)
+    for run, reason in stale:
+        checker.report(f"draw/{os.path.basename(os.path.normpath(run))}", False,
+                       f"{run} is not counted: {reason}")
+    if stale:
+        return checker.verdict()
+    print(f"INFO draws: {len(args.runs)} passing sign-off draws of the layout of {def_file}")
     drawn = drawn_places(args.runs, columns, rows, width, height)
     undrawn = {(column, row) for column in range(columns) for row in range(rows)} - drawn
     stock = stock_rules(args.runs)
-    checker = Checker()
     print(f"INFO windows: {len(drawn)} drawn by sign-off, {len(undrawn)} of {columns * rows} never drawn")
     if not undrawn:
         checker.report("coverage", True, "sign-off's draws reached every window")

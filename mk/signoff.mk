@@ -101,12 +101,16 @@ $(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONT
 $(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
 
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
+DRC_UNDRAWN_STALE := tests/cases/drc_undrawn_stale
 
 .PHONY: drc-undrawn-selftest
 
-# The broken case is planted in the base's GDS, whose draws stand with every release.
+# The broken case is planted in the base's GDS, whose draws stand with every release. The stale
+# case names draws of another layout, a failed draw and a missing one, none of which may count.
 drc-undrawn-selftest:
 	@mkdir -p $(BUILD)/selftest
 	python3 $(DRC_UNDRAWN_BAD)/plant.py $(LAYOUT_DIR)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
 	$(call expect_faults,$(DRC_UNDRAWN_BAD),$(DRC_UNDRAWN) --gds $(BUILD)/selftest/drc_undrawn_bad.gds \
-	  --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
+	  --def $(LAYOUT_DIR)/final.def --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
+	$(call expect_faults,$(DRC_UNDRAWN_STALE),$(DRC_UNDRAWN) --gds $(LAYOUT_DIR)/final.gds \
+	  --out $(BUILD)/selftest/drc_undrawn_stale $(addprefix $(DRC_UNDRAWN_STALE)/,drc_other drc_failed drc_missing))
