@@ -97,9 +97,8 @@ $(2)/$(TOP).gds: $(1)/final.gds
 	cp $(1)/final.gds $$@
 endef
 
-# Base revision, at 0.980 ns
+# Base revision, at 0.980 ns: its views are the base stepping's (mk/base.mk).
 VIEWS_DIR := $(BUILD)/views
-$(eval $(call revision_views,$(LAYOUT_DIR),$(VIEWS_DIR),980))
 
 # Supply feed points for sign-off's [power] sources, from the M9 straps of the final DEF
 $(LAYOUT_DIR)/bumps.toml: $(LAYOUT_DIR)/final.odb checks/bumps.py

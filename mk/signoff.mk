@@ -1,8 +1,8 @@
-# Whole sign-off from a clean checkout: the flow to GDS and views, the production revision's ECO
-# rounds, the contested-flag revision's functional ECO, the speed grade's ECO rounds, the views of
-# each, the sign-off command on all four revisions, and the project's own checks of what the
-# command does not measure. Every part runs even when an earlier one fails, and the target
-# fails if any did.
+# Whole sign-off from a clean checkout: the flow to GDS, the base stepping's ECO round, the
+# production revision's ECO rounds, the contested-flag revision's functional ECO, the speed grade's
+# ECO rounds, the views of each, the sign-off command on all four revisions, and the project's own
+# checks of what the command does not measure. Every part runs even when an earlier one fails,
+# and the target fails if any did.
 
 .PHONY: signoff signoff-command signoff-own
 
@@ -12,31 +12,29 @@ SIGNOFF_FLAGS ?=
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory finish views eco eco-views contested contested-views fast fast-views || status=1; \
+	$(MAKE) --no-print-directory finish base views eco eco-views contested contested-views fast fast-views || status=1; \
 	$(MAKE) --no-print-directory signoff-command || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
+	$(MAKE) --no-print-directory base-own || status=1; \
 	$(MAKE) --no-print-directory eco-own || status=1; \
 	$(MAKE) --no-print-directory contested-own || status=1; \
 	$(MAKE) --no-print-directory fast-own || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: some part failed, see above"; fi; \
 	exit $$status
 
-# Base is release 1.2's frozen database. Under the SRAM corner model it misses setup at SS, which
-# tb/pending lists (kerria_icu:slack:setup/func/SS), so the release bars, under which nothing may
-# be open, are applied to the three steppings only; base's verdict is printed as it comes.
-SIGNOFF_BASE_FLAGS ?= $(filter-out --release,$(SIGNOFF_FLAGS))
+# One whole run at a time, base first. Every revision gets the same flags, so under --release the
+# target fails unless every revision is SIGNOFF PASS. SIGNOFF_REVISIONS picks some of them.
+SIGNOFF_REVISIONS ?= $(TOP) $(TOP)_eco $(TOP)_contested $(TOP)_fast
 
-# One whole run at a time, base first
 signoff-command:
 	@status=0; \
-	$(if $(filter --release,$(SIGNOFF_FLAGS)),echo "signoff-command: base ($(TOP)) is judged without the release bars (frozen, SIGNOFF OPEN under the SRAM corner model)";) \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_BASE_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_contested.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_fast.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+	  signoff run signoff/$$revision.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || { echo "signoff-command: $$revision is not signed off"; status=1; }; \
+	done; \
 	exit $$status
 
-# own checks: floorplan and scan targets, clock tree, SLVT share and utilization, a shift
+# own checks of the netlist-freeze database, which every stepping is made from (mk/base.mk has
+# the base stepping's): floorplan and scan targets, clock tree, SLVT share and utilization, a shift
 # through every chain of the routed netlist, the four-state reset check on the RTL and on the
 # routed netlist, equivalence of the routed netlist with the RTL, and the SRAM corner model as
 # its generator gives it; each check's self-test shows it failing on a broken input
@@ -95,7 +93,7 @@ endef
 
 # The revisions' folders are named in mk/eco.mk and later files, so the GDS is named when the
 # recipe runs.
-$(eval $(call drc_every_window,,$(TOP),drc_base,$$(LAYOUT_DIR)/final.gds))
+$(eval $(call drc_every_window,,$(TOP),drc_base,$$(BASE_FINAL)/final.gds))
 $(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds))
 $(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_LAYOUT)/final.gds))
 $(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
@@ -105,12 +103,12 @@ DRC_UNDRAWN_STALE := tests/cases/drc_undrawn_stale
 
 .PHONY: drc-undrawn-selftest
 
-# The broken case is planted in the base's GDS, whose draws stand with every release. The stale
-# case names draws of another layout, a failed draw and a missing one, none of which may count.
+# The broken case is planted in the base stepping's GDS, whose draws stand with every release. The
+# stale case names draws of another GDS, a failed draw and a missing one, none of which may count.
 drc-undrawn-selftest:
 	@mkdir -p $(BUILD)/selftest
-	python3 $(DRC_UNDRAWN_BAD)/plant.py $(LAYOUT_DIR)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
+	python3 $(DRC_UNDRAWN_BAD)/plant.py $(BASE_FINAL)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
 	$(call expect_faults,$(DRC_UNDRAWN_BAD),$(DRC_UNDRAWN) --gds $(BUILD)/selftest/drc_undrawn_bad.gds \
-	  --def $(LAYOUT_DIR)/final.def --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
-	$(call expect_faults,$(DRC_UNDRAWN_STALE),$(DRC_UNDRAWN) --gds $(LAYOUT_DIR)/final.gds \
+	  --def $(BASE_FINAL)/final.def --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
+	$(call expect_faults,$(DRC_UNDRAWN_STALE),$(DRC_UNDRAWN) --gds $(BASE_FINAL)/final.gds \
 	  --out $(BUILD)/selftest/drc_undrawn_stale $(addprefix $(DRC_UNDRAWN_STALE)/,drc_other drc_failed drc_missing))
