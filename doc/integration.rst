@@ -9,15 +9,15 @@ specification, and the design is described in the specification.
 
 The block comes in four revisions with one floorplan. The base revision runs
 at 1.02 GHz (0.980 ns) and goes on the first engineering run. The production
-revision runs at 1.0625 GHz (0.941 ns) and is made from the routed base
-database by timing ECO rounds. The contested-flag revision also runs at
+revision runs at 1.0625 GHz (0.941 ns). Both are made from the routed
+netlist-freeze database by timing ECO rounds, each on a copy of its own. The contested-flag revision also runs at
 0.941 ns and is made from the routed production database by a functional ECO
 that sets bit 27 of each combined candidate. The speed grade runs at
 1.125 GHz (0.889 ns) for systems with a shorter Level-1 latency allotment. It
 is the contested-flag revision with threshold swaps from timing ECO rounds,
 so its function, ports and bit 27 are the contested-flag revision's. A frame
 still takes 10 cycles, 8.89 ns instead of 9.41 ns. The floorplan, pins,
-macros and power grid of all four are the base's. The sign-off status of each
+macros and power grid of all four are those of the netlist-freeze database. The sign-off status of each
 is kept in the README, and the touched instances of each ECO in runs/.
 
 The sorter sees bit 27 (``contested``) of each combined candidate as follows:
@@ -38,7 +38,8 @@ all four.
 Views
 =====
 
-``make views`` builds the base revision's views in ``build/views``, ``make
+``make views`` builds the base revision's views (its stepping's, in
+``build/base/final``) in ``build/views``, ``make
 eco-views`` the production revision's in ``build/eco/views``, ``make
 contested-views`` the contested-flag revision's in ``build/contested/views``
 and ``make fast-views`` the speed grade's in ``build/fast/views``.
@@ -62,13 +63,21 @@ and check values per corner with the SRAM corner model of the specification,
 and a chip's flat timing must read the same model after the block's
 constraints, once per corner: without it the SRAM's access at SS is 240 ps
 where the block was closed against 343 ps. SRAM-bound timing stays an
-estimate until a characterized view exists. The production revision's database is the base's with the 34 delay buffers
-of ECO round 1 (run r09) and, since release 1.3, ECO round 2 under the SRAM
-corner model (run r14): the clock buffers of the five window SRAMs re-tapped
+estimate until a characterized view exists. The base revision's database is
+the netlist-freeze database after one ECO round under the model (run r20):
+the clock buffers of the five window SRAMs re-tapped higher up the tree, 6
+cells swapped from LVT to their SLVT twins and 852 delay buffers, with the
+wires of the nets that these changed. Its pins, outline and supply mesh are
+those of the netlist-freeze database, and its LEF differs only in routing
+obstructions. Its Liberty models and SDC are written at 0.980 ns. The
+production revision's database is the netlist-freeze
+database with the 34 delay buffers of ECO round 1 (run r09) and, since
+release 1.3, ECO round 2 under the SRAM corner model (run r14): the clock buffers of the five window SRAMs re-tapped
 higher up the tree, 38 cells swapped from LVT to their SLVT twins and 340 more
 delay buffers, with the wires of the nets that these changed. Its pins,
-outline and supply mesh are the base's, and its LEF differs only in routing
-obstructions. Its Liberty models and SDC are written at 0.941 ns. The
+outline and supply mesh are also those of the netlist-freeze database, and
+its LEF differs only in routing obstructions. Its Liberty models and SDC are
+written at 0.941 ns. The
 contested-flag revision's database is the production database with 38 gates
 and 10 flip-flops added and 5 tie cells removed (runs r10 and r15). Its LEF
 differs from production's only in routing obstructions, and its Liberty
@@ -84,16 +93,13 @@ contested-flag revision's, and its netlist differs in cell names, the
 buffers and the two clock nets. Its Liberty models and SDC are written at
 0.889 ns.
 
-Each revision of release 1.3 is a new stepping of the one in release 1.2 with
-the same name, except the base, which is unchanged. Views of release 1.2 must
-not be mixed with those of release 1.3.
-
-Release 1.3 does not sign off the base. Under the SRAM corner model its
-window-SRAM reads into ``bounds[8]`` and ``bounds[9]`` miss setup at SS by
-up to 13.9 ps at 0.980 ns (seven endpoints), and the database is kept as
-released in 1.2. The production stepping has the base's function, ports and
-bit 27 at 0, and is signed off under the model at 0.941 ns. The README keeps
-the status of each revision.
+In release 1.4 the base revision is a new stepping, and production,
+contested-flag and the speed grade are those of release 1.3, byte for byte.
+Views of the base from releases 1.2 and 1.3, which were the netlist-freeze
+database itself, must not be mixed with those of release 1.4. Under the SRAM
+corner model the netlist-freeze database misses setup at SS by 13.9 ps at
+0.980 ns (seven window-SRAM reads, run r14), which the new stepping closes.
+The README keeps the status of each revision.
 
 Pins
 ====

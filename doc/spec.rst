@@ -12,8 +12,10 @@ over an AXI4-Lite slave.
 
 The block is one flat level, ``kerria_icu``, in ASAP7. The base revision is
 signed off at 1.02 GHz (0.980 ns). The production revision at 1.0625 GHz
-(0.941 ns) is made from the routed base database by timing ECO rounds, so the
-RTL and all implementation steps aim at 0.941 ns from the first run.
+(0.941 ns) is made from the routed netlist-freeze database by timing ECO
+rounds, so the RTL and all implementation steps aim at 0.941 ns from the first
+run. The base revision is a stepping of the same database, made by one timing
+ECO round at 0.980 ns.
 
 The number of candidate lanes is the parameter ``LANES`` (4 to 6, default 5).
 Lane *i* serves outer candidate *i* for *i* < ``LANES``. Each lane owns two
@@ -661,27 +663,50 @@ of 4% (design review R3). Placed timing at SS must be within 5% of 0.941 ns
 (worst path at most 988 ps) before routing starts.
 
 At netlist freeze the RTL, the logic function, the floorplan, the macros, the
-pins and the power grid are frozen. The ECO is a script on the routed base
-database that resizes, swaps Vt, adds or moves cells, or re-taps an SRAM's own
-clock buffer higher up its branch of the clock tree, in rounds. Each round is
-recorded with WNS, TNS and hold before and after. Together the rounds may touch
-at most 4% of the instances, about 2,600 at 5 lanes, counted against the base.
-The ECO revision has its own sign-off configuration with the same limits, a
-frozen table and its own targets (0.941 ns, touched instances at most 4%), and
-its netlist is proved equivalent to the frozen RTL. Port budgets scale with
-the period, and the SLVT limit and the latency hold in both revisions.
+pins and the power grid are frozen. The ECO is a script on the routed
+netlist-freeze database that resizes, swaps Vt, adds or moves cells, or
+re-taps an SRAM's own clock buffer higher up its branch of the clock tree, in
+rounds. Each round is recorded with WNS, TNS and hold before and after.
+Together the rounds may touch at most 4% of the instances, about 2,600 at 5
+lanes, counted against the netlist-freeze database. The ECO revision has its
+own sign-off configuration with the same limits, a frozen table and its own
+targets (0.941 ns, touched instances at most 4%), and its netlist is proved
+equivalent to the frozen RTL. Port budgets scale with the period, and the SLVT
+limit and the latency hold in both revisions.
 
-Touched instances are counted against the routed base database by
+Touched instances are counted against the routed netlist-freeze database by
 ``checks/touched.py`` (``make check-touched``). An instance counts once if it
-was added, removed, resized, swapped to another threshold flavour, moved
-(a new place or orientation) or reconnected (a pin moved onto another net
-that the base already had, such as a re-tapped clock buffer; a pin moved
-behind an added buffer is not counted, the buffer is). The denominator is the base's instances less
-fill and tap cells: 65,480 standard cells and the 10 SRAMs, 65,490 in all, so
-4% is 2,619 instances. Fill and taps are left out on both sides because they
-are laid anew around every change and carry no function. The base holds
-348,822 fill cells and 4,487 taps, so counting them would make the share look
-about six times smaller than the work done.
+was added, removed, resized, swapped to another threshold flavour, moved (a
+new place or orientation) or reconnected (a pin moved onto another net that
+the base already had, such as a re-tapped clock buffer; a pin moved behind an
+added buffer is not counted, the buffer is). The denominator is the
+netlist-freeze database's instances less fill and tap cells: 65,480 standard
+cells and the 10 SRAMs, 65,490 in all, so 4% is 2,619 instances. Fill and taps
+are left out on both sides because they are laid anew around every change and
+carry no function. It holds 348,822 fill cells and 4,487 taps, so counting
+them would make the share look about six times smaller than the work done.
+
+Base stepping
+-------------
+
+Up to release 1.3 the base revision was the routed netlist-freeze database
+itself. Under the SRAM corner model it misses setup at SS by 13.9 ps on seven
+window-SRAM reads into ``bounds[8]`` and ``bounds[9]`` (runs r14 and r18),
+for the cause that production's round 2 removed: the window SRAMs' clock pins
+sit 4 to 19 ps after the registers that capture their reads. The base
+revision is therefore made like production, by a timing round on a copy of
+the netlist-freeze database (``mk/base.mk``, run r20). The round moves the
+five window SRAM clock buffers one or two levels up the tree, swaps six cells
+on the reads to SLVT, and repairs hold to 14 ps at every corner in the flow's
+timing, which keeps every endpoint over 10 ps at FF in sign-off's timing
+(12 ps left one scan hop at 9.6 ps). It touches 863 instances (1.32%).
+
+The netlist-freeze database stays as built (final DEF fd78b6e1), and
+production is still made from it, so production, contested-flag and the speed
+grade are those of release 1.3 byte for byte. The base revision's sign-off
+configuration holds its stepping to netlist freeze with the same frozen table
+as production's, started from the netlist-freeze database, and the same
+touched-share goal.
 
 Contested-flag revision
 -----------------------
@@ -775,4 +800,6 @@ byte). The supply feed plan handed to the chip is that of commit 201e3f3. The
 production revision starts from that database, and its sign-off configuration
 holds it to the freeze with a frozen table (ports, pin shapes, pin order,
 outline, logic, and the M8 and M9 layers of the supply mesh).
+The base stepping of release 1.4 starts from the same database and is held
+to it in the same way.
 

@@ -60,27 +60,38 @@ named in the first column.
    r18_release_1_3        e4f7042 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
    r19_drc_more_seeds     147dc27 DRC (P)      n/a    n/a    n/a     n/a       0   65,854 9,774
    r19_drc_more_seeds     147dc27 DRC (F)      n/a    n/a    n/a     n/a       0   66,250 9,807
+   r20_base_stepping      5c825ce start (BM)   -15.9  -71.5  +7.3    n/a       n/a 65,480 9,746
+   r20_base_stepping      5c825ce ECO (B12)    +11.1  0      +12.0   n/a       0   65,806 9,770
+   r20_base_stepping      5c825ce timing (B12) +13.0  0      +9.6    n/a       n/a 65,806 9,770
+   r20_base_stepping      5c825ce ECO (B)      +11.1  0      +13.8   n/a       0   66,332 9,809
+   r20_base_stepping      5c825ce timing (B)   +12.9  0      +12.2   n/a       n/a 66,332 9,809
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
-In r01 the slack is synthesis's own estimate with its wire model. The
-sign-off rows are whole sign-off runs with extracted parasitics and hold at
-FF, at the base revision's 0.980 ns or, where marked (P) and (C), at the
-production and contested-flag revisions' 0.941 ns, or, where marked (F), at
-the speed grade's 0.889 ns. The start (F) row is sign-off's timing of the
-contested-flag database at 0.889 ns (``--only slack,electrical``), and the
-start (FM) row the flow's survey of the new one under the model. The timing
-(PM) row is sign-off's timing of release 1.2's production database under the
-model, and the timing (F) row of r15 sign-off's timing of the speed grade's
-round 1 as first built, which decided round 2. In r17 the start (F) and
-timing (F) rows are sign-off's timing of the speed grade's start and of its
-round 1 as built, under the model. The DRC rows of r17 and r19 are the
-further sign-off draws of the DRC windows and the kit's deck on the windows
-that no draw reached, on the revision marked. The ECO (C) row of r15 is the contested-flag stage's own timing, which
-does not read the model. The ECO
-round 1, ECO (C) and ECO round 3 rows are the flow's own timing of the stage
-on extracted wires. Their DRC column counts markers of the kit's deck beyond those of stock
-blocks; other DRC figures are the router's. r06 measured power and static
-drop alone. The cells column counts standard cells without taps and fill, and the area
-column their area, without the ten SRAMs (6,879.7 um2). The overflow column
-is the global router's demand over the adjusted capacity of the gcell edges
-(tracks held in reserve for detailed routing), not over the real tracks.
+In r01 the slack is synthesis's own estimate with its wire model. The sign-off
+rows are whole sign-off runs with extracted parasitics and hold at FF, at the
+base revision's 0.980 ns or, where marked (P) and (C), at the production and
+contested-flag revisions' 0.941 ns, or, where marked (F), at the speed grade's
+0.889 ns. The start (F) row is sign-off's timing of the contested-flag
+database at 0.889 ns (``--only slack,electrical``), and the start (FM) row the
+flow's survey of the new one under the model. The timing (PM) row is
+sign-off's timing of release 1.2's production database under the model, and
+the timing (F) row of r15 sign-off's timing of the speed grade's round 1 as
+first built, which decided round 2. In r17 the start (F) and timing (F) rows
+are sign-off's timing of the speed grade's start and of its round 1 as built,
+under the model. In r20 the start (BM) row is the flow's survey of the
+netlist-freeze database at 0.980 ns under the model, the ECO (B12) and timing
+(B12) rows the flow's and sign-off's timing of the base round's first build
+with a 12 ps hold target, the ECO (B) row the flow's timing of round 1 as
+built, and the timing (B) row sign-off's timing of round 1 as built (``--only
+slack,electrical,frozen``), all at 0.980 ns. The DRC rows of r17 and r19 are
+the further sign-off draws of the DRC windows and the kit's deck on the
+windows that no draw reached, on the revision marked. The ECO (C) row of r15
+is the contested-flag stage's own timing, which does not read the model. The
+ECO round 1, ECO (C), ECO (B12), ECO (B) and ECO round 3 rows are the flow's
+own timing of the stage on extracted wires. Their DRC column counts markers of
+the kit's deck beyond those of stock blocks; other DRC figures are the
+router's. r06 measured power and static drop alone. The cells column counts
+standard cells without taps and fill, and the area column their area, without
+the ten SRAMs (6,879.7 um2). The overflow column is the global router's demand
+over the adjusted capacity of the gcell edges (tracks held in reserve for
+detailed routing), not over the real tracks.
