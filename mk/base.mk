@@ -17,9 +17,10 @@ $(BASE_DIR)/round0/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
 $(eval $(call timing_survey,$(BASE_DIR),round0,$(BASE_PERIOD_PS),base-survey))
 
 # Round 1: the clock lever on the window SRAMs, swaps on the reads still short, and hold buffers,
-# as production's round 2 (run r20). Hold is repaired to 14 ps in the flow's timing, since with
-# 12 ps a scan input that the lever sped up came out at 9.6 ps in sign-off's timing at FF, under
-# the 10 ps that no endpoint may keep.
+# as production's round 2 (run r14). Hold is repaired to 14 ps in the flow's timing, since with
+# 12 ps a scan input behind a tap net that the lever slowed came out at 9.6 ps in sign-off's
+# timing at FF, under the flow's 10 ps repair margin, and sign-off reads hold up to 4 ps below
+# the flow (run r20).
 base_round1_SETUP_TARGET := 10
 base_round1_CLOCK_TARGET := 20
 base_round1_CLOCK_LEVELS := 3
@@ -27,8 +28,18 @@ base_round1_HOLD_TARGET := 14
 $(eval $(call timing_round,base_round1,$(BASE_DIR),round1,round0,$(BASE_PERIOD_PS)))
 $(eval $(call timing_survey,$(BASE_DIR),round1,$(BASE_PERIOD_PS),base-survey))
 
+# Round 2 repairs hold only, timed again after round 1's buffers: a buffer in front of some pins
+# of a net speeds the rest, and left SRAM inputs under their margin. No lever (no level to climb)
+# and no swap is left to do.
+base_round2_SETUP_TARGET := 10
+base_round2_CLOCK_TARGET := 20
+base_round2_CLOCK_LEVELS := 0
+base_round2_HOLD_TARGET := 14
+$(eval $(call timing_round,base_round2,$(BASE_DIR),round2,round1,$(BASE_PERIOD_PS)))
+$(eval $(call timing_survey,$(BASE_DIR),round2,$(BASE_PERIOD_PS),base-survey))
+
 # The base stepping's database is the last round's.
-BASE_LAST_ROUND := round1
+BASE_LAST_ROUND := round2
 
 $(BASE_FINAL)/final.odb: $(BASE_DIR)/$(BASE_LAST_ROUND)/final.odb
 	$(call copy_round,$(BASE_DIR)/$(BASE_LAST_ROUND),$(@D))

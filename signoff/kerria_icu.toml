@@ -27,6 +27,7 @@ keep = [
     "pin_order",  # the link layer and the sorter abut in that order
     "outline",    # die and core are fixed at RTL freeze and never grown
     "logic",      # rounds may resize, buffer and swap, never change the function
+    "placement",  # no cell of the start moves or goes, so the SRAMs stay where they were frozen
 ]
 layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
 reason = "netlist freeze: RTL, function, floorplan, macros, pins and power grid stay as at netlist freeze"
@@ -69,7 +70,8 @@ committed = "signoff/kerria_icu.power.toml"
 built = "$layout/bumps.toml"
 
 # Touched instances, as a share of the netlist-freeze database's 65,490 instances less fill and
-# taps (65,480 cells and 10 SRAMs), counted as for production
+# taps (65,480 cells and 10 SRAMs), counted as for production. A clock buffer that was only
+# re-tapped is not counted here, and checks/touched.py counts it as reconnected.
 [[goal]]
 figure = "touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65490"
