@@ -14,7 +14,10 @@ after the swaps, the SLVT cap, the port budgets, fixes that break another
 corner, SRAM paths and shift mode (run r12). W1 to W9 come from the review of
 the SRAM corner model, which saw the model's derivation, the constraints and
 the plan of production round 2 and tried to break them, with timing sessions
-of its own on the base and production databases (run r14). Each row gives the failing case, the fix now in the specification, and
+of its own on the base and production databases (run r14). X1 to X10 come
+from the review of the base stepping, which saw the round's plan, its first
+and second builds and their sign-off timing, and tried to break them with
+timing sessions and a rebuild of its own (run r20). Each row gives the failing case, the fix now in the specification, and
 the bench run or flow step that covers it. Bench runs are runs of
 ``tb/kerria_icu_tb.sv``, and a cover marked (planned) does not exist yet.
 
@@ -295,9 +298,11 @@ the bench run or flow step that covers it. Bench runs are runs of
        value.
      - moderate
      - The specification states the floor as a margin with its reason. The
-       flow repairs SRAM inputs with 18 ps more hold margin, which covers a
-       hold check at FF of up to about 1.45 times the typical one. Listed as
-       ``sram_model_proxy``.
+       flow repairs SRAM inputs with 10 ps more hold margin, and the worst SRAM
+       input keeps 12.2 to 19.4 ps over the check at FF in sign-off, which
+       covers a check of up to about 1.34 to 1.49 times the typical one by
+       revision (the specification's figure of 18 ps and 1.45 was corrected
+       by row X5). Listed as ``sram_model_proxy``.
      - the round's hold search, sign-off's hold at FF (run r14)
    * - W3
      - The clock lever, run in memory on round 1, put lane 4's buffer on the
@@ -351,3 +356,95 @@ the bench run or flow step that covers it. Bench runs are runs of
      - The comment says that re-taps are counted by ``checks/touched.py``
        only (as reconnected).
      - ``make check-touched``
+   * - X1
+     - The clock lever loads the net that each moved SRAM buffer joins, so
+       649 registers see the clock 8 to 21 ps later at SS and none earlier,
+       the SRAMs gain 9.5 to 43.3 ps where the lever predicted 29.1 to
+       53.8 ps, and ``clk`` skew at SS grows from 24.6 to 33.2 ps. The run
+       record gave the opposite mechanism for the hold escape of the first
+       build.
+     - serious
+     - The run record and the specification give the measured mechanism,
+       and sign-off's clocks check runs on the stepping. The lever is not
+       changed, since production's and the speed grade's rounds use it and
+       stay as released, and its cost on the base is within the skew and
+       port limits. Listed as ``clock_lever_tap_load``.
+     - sign-off's clocks check and ``make base-own`` (run r20)
+   * - X2
+     - The 14 ps hold target adds 526 buffers over the first build's 12 ps,
+       401 of them on branches that the lever did not touch, while a repair
+       of sign-off's few endpoints under 10 ps would have needed far fewer.
+     - moderate
+     - Kept. The flow cannot see sign-off's endpoints, and the measured gap
+       (X4) is what the target covers. The cost, 39 um2 of cell area, is in
+       the run record.
+     - run r20
+   * - X3
+     - Hold buffers are placed endpoint by endpoint and not timed again, so
+       a buffer in front of some pins of a net speeds its other pins. Lane
+       4's pT SRAM ``wd_in[22]`` fell from +22.8 to +12.2 ps at FF, and 17
+       SRAM inputs ended under the flow's SRAM margin, which the round's
+       summary does not show.
+     - moderate
+     - A second, hold-only round times the stepping again and repairs 50
+       endpoints, 17 of them SRAM inputs. The round script is not changed,
+       for the released steppings' sake, so production and contested-flag
+       keep that pin at +12.2 ps. Listed as ``hold_repair_one_pass``.
+     - base round 2, sign-off's hold at FF (run r20)
+   * - X4
+     - The flow-to-sign-off hold gap behind the 14 ps target was taken from
+       one endpoint.
+     - moderate
+     - The gap was measured over every endpoint of the start and of round
+       1, worst 3.2 ps between registers and 4.2 ps from ports, and the run
+       record gives it by class.
+     - run r20
+   * - X5
+     - The specification said that SRAM inputs are repaired with 18 ps more
+       hold margin, covering a check at FF of up to 1.45 times the typical
+       one. The flow gives them 10 ps more, and production's worst SRAM
+       input keeps only 12.2 ps over the check.
+     - moderate
+     - The specification gives 10 ps and the coverage measured on each
+       revision, 1.34 to 1.49 times.
+     - sign-off's hold at FF (runs r16 and r20)
+   * - X6
+     - The README and ``tb/pending`` still described the base as the
+       unchanged database of release 1.2, and credited it with DRC draws of
+       that database.
+     - moderate
+     - Both describe the stepping. Its GDS has DRC draws of its own, and
+       the stand-in counts only draws of the same layout.
+     - ``make drc-undrawn`` (run r22)
+   * - X7
+     - The frozen table keeps only M8 and M9 of the power grid, so a moved
+       SRAM or a changed strap on a lower layer would pass it.
+     - minor
+     - The base's table also keeps ``placement``, which holds every cell of
+       the start in place, the SRAMs among them. Lower grid layers carry
+       signal wires that the round changes, so they cannot be frozen as
+       layers. Production's table is not changed.
+     - sign-off's frozen check (run r20)
+   * - X8
+     - The make stage named the wrong run for production's round 2, the
+       specification put every window SRAM's clock after its registers
+       (lane 4's is 16 ps before), and the base's touched goal did not say
+       that it leaves re-taps out.
+     - minor
+     - Corrected in ``mk/base.mk``, the specification and the base's
+       configuration.
+     - none
+   * - X9
+     - Both builds' sign-off timing wrote to one folder, so the first
+       build's evidence was lost.
+     - minor
+     - Each run has a folder of its own. The first build's figures in the
+       run record come from the review's run of it.
+     - run r20
+   * - X10
+     - The copy of the start and the surveys rerun on file dates, not
+       content.
+     - minor
+     - None. The rounds are stamped by content, so a rerun copy changes no
+       result, as for production.
+     - none

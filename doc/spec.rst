@@ -533,9 +533,12 @@ The check values follow the delay factor at SS. At FF the hold check keeps the
 1.10 floor (55 ps), which is a margin and not a derived value: the kit's
 registers change their hold times between TT and FF by factors from 0.6 to
 1.7, on values of a few picoseconds, which give no usable ratio for a 50 ps
-check. The flow repairs hold at the SRAM inputs with 18 ps more than at other
-endpoints, so a hold check at FF of up to about 1.45 times the typical one is
-still covered there. The SRAM's output slew is not scaled, which leaves the
+check. The flow repairs hold at the SRAM inputs with 10 ps more margin than at
+other endpoints (18 ps of hold uncertainty in place of the constraints' 8 ps).
+In sign-off's timing at FF the worst SRAM input keeps 16.2 ps over the 55 ps
+check on the base, 12.2 ps on production and contested-flag, and 19.4 ps on
+the speed grade (runs r16 and r20), so a real check of up to about 1.42,
+1.34 and 1.49 times the typical 50 ps would still be met. The SRAM's output slew is not scaled, which leaves the
 first cell after it about 2.5 ps faster at SS than a scaled slew would.
 
 A write path's stages include its launch register's clock-to-output arc, a
@@ -691,15 +694,24 @@ Base stepping
 
 Up to release 1.3 the base revision was the routed netlist-freeze database
 itself. Under the SRAM corner model it misses setup at SS by 13.9 ps on seven
-window-SRAM reads into ``bounds[8]`` and ``bounds[9]`` (runs r14 and r18),
-for the cause that production's round 2 removed: the window SRAMs' clock pins
-sit 4 to 19 ps after the registers that capture their reads. The base
-revision is therefore made like production, by a timing round on a copy of
-the netlist-freeze database (``mk/base.mk``, run r20). The round moves the
-five window SRAM clock buffers one or two levels up the tree, swaps six cells
-on the reads to SLVT, and repairs hold to 14 ps at every corner in the flow's
-timing, which keeps every endpoint over 10 ps at FF in sign-off's timing
-(12 ps left one scan hop at 9.6 ps). It touches 863 instances (1.32%).
+window-SRAM reads into ``bounds[8]`` and ``bounds[9]`` (runs r14 and r18).
+The cause is the one that production's round 2 removed: the clock reaches
+four of the five window SRAMs 4 to 19 ps after the registers that capture
+their reads, and lane 4's read path is long enough to miss with its clock
+16 ps early. The base revision is therefore made like production, by timing
+rounds on a copy of the netlist-freeze database (``mk/base.mk``, run r20).
+
+Round 1 moves the five window SRAM clock buffers one or two levels up the
+tree, swaps six cells on the reads to SLVT, and repairs hold. A moved buffer
+loads the net that it joins, so the 649 registers below those nets see the
+clock 8 to 21 ps later at SS, which costs hold on paths into them and took
+the skew of ``clk`` at SS from 24.6 to 33.2 ps (limit 40). Sign-off reads hold
+up to 3.2 ps below the flow between registers and 4.2 ps below it from ports,
+so the base repairs hold to 14 ps in the flow's timing to keep every endpoint
+over the flow's 10 ps margin in sign-off's timing at FF, where the base of
+release 1.3 kept 38 endpoints under it. Round 2 repairs hold again, timed
+after round 1's buffers, since a buffer in front of some pins of a net speeds
+the others. The two rounds touch 913 instances (1.39%).
 
 The netlist-freeze database stays as built (final DEF fd78b6e1), and
 production is still made from it, so production, contested-flag and the speed

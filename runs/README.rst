@@ -65,6 +65,8 @@ named in the first column.
    r20_base_stepping      5c825ce timing (B12) +13.0  0      +9.6    n/a       n/a 65,806 9,770
    r20_base_stepping      5c825ce ECO (B)      +11.1  0      +13.8   n/a       0   66,332 9,809
    r20_base_stepping      5c825ce timing (B)   +12.9  0      +12.2   n/a       n/a 66,332 9,809
+   r20_base_stepping      6b7a549 ECO (B2)     +11.1  0      +14.0   n/a       0   66,382 9,812
+   r20_base_stepping      6b7a549 timing (B2)  +12.9  0      +12.5   n/a       n/a 66,382 9,812
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The sign-off
@@ -81,17 +83,18 @@ are sign-off's timing of the speed grade's start and of its round 1 as built,
 under the model. In r20 the start (BM) row is the flow's survey of the
 netlist-freeze database at 0.980 ns under the model, the ECO (B12) and timing
 (B12) rows the flow's and sign-off's timing of the base round's first build
-with a 12 ps hold target, the ECO (B) row the flow's timing of round 1 as
-built, and the timing (B) row sign-off's timing of round 1 as built (``--only
-slack,electrical,frozen``), all at 0.980 ns. The DRC rows of r17 and r19 are
-the further sign-off draws of the DRC windows and the kit's deck on the
-windows that no draw reached, on the revision marked. The ECO (C) row of r15
-is the contested-flag stage's own timing, which does not read the model. The
-ECO round 1, ECO (C), ECO (B12), ECO (B) and ECO round 3 rows are the flow's
-own timing of the stage on extracted wires. Their DRC column counts markers of
-the kit's deck beyond those of stock blocks; other DRC figures are the
-router's. r06 measured power and static drop alone. The cells column counts
-standard cells without taps and fill, and the area column their area, without
-the ten SRAMs (6,879.7 um2). The overflow column is the global router's demand
-over the adjusted capacity of the gcell edges (tracks held in reserve for
-detailed routing), not over the real tracks.
+with a 12 ps hold target, the ECO (B) and ECO (B2) rows the flow's timing of
+rounds 1 and 2 as built, and the timing (B) and timing (B2) rows sign-off's
+timing of them (``--only slack,electrical,frozen``, and clocks for round 2),
+all at 0.980 ns. The DRC rows of r17 and r19 are the further sign-off draws of
+the DRC windows and the kit's deck on the windows that no draw reached, on the
+revision marked. The ECO (C) row of r15 is the contested-flag stage's own
+timing, which does not read the model. The ECO round 1, ECO (C), ECO (B12),
+ECO (B) and ECO round 3 rows are the flow's own timing of the stage on
+extracted wires. Their DRC column counts markers of the kit's deck beyond
+those of stock blocks; other DRC figures are the router's. r06 measured power
+and static drop alone. The cells column counts standard cells without taps and
+fill, and the area column their area, without the ten SRAMs (6,879.7 um2). The
+overflow column is the global router's demand over the adjusted capacity of
+the gcell edges (tracks held in reserve for detailed routing), not over the
+real tracks.
