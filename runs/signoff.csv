@@ -3,19 +3,20 @@ kerria_icu,bench_frames_per_cycle,1
 kerria_icu,bench_latency_cycles,10
 kerria_icu,bench_workload_end_ns,15124
 kerria_icu,bench_workload_start_ns,12171
-kerria_icu,cell_area_um2,9746.48
+kerria_icu,cell_area_um2,9812.24
 kerria_icu,core_area_um2,28045.7
 kerria_icu,die_area_um2,29540.7
 kerria_icu,excepted_endpoints,4
 kerria_icu,exceptions,6
-kerria_icu,hold_slack_ns,0.007474
+kerria_icu,hold_slack_ns,0.012503
 kerria_icu,max_delays_ns,1.96
 kerria_icu,period_ns,0.98
-kerria_icu,power_mw,121.413
-kerria_icu,setup_slack_ns,-0.013871
+kerria_icu,power_mw,121.676
+kerria_icu,setup_slack_ns,0.012937
 kerria_icu,synth_cells,54114
 kerria_icu,timed_endpoints,42826
-kerria_icu,wire_length_um,578121
+kerria_icu,touched_pct,1.38647
+kerria_icu,wire_length_um,579156
 kerria_icu_contested,bench_frames_per_cycle,1
 kerria_icu_contested,bench_latency_cycles,10
 kerria_icu_contested,bench_workload_end_ns,14538
