@@ -159,19 +159,20 @@ Open:
 | `make bench` | every bench run in the open-source simulator, as sign-off runs it |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each reruns only when its inputs' content changes |
 | `make equiv NETLIST=FILE` | proves a netlist equal to the RTL |
-| `make cts`, `make route`, `make finish` | clock trees, routing, fill, GDS, picture and bump list of the base revision |
-| `make views` | the base revision's hand-off views in `build/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
-| `make eco`, `make eco-views` | the production revision: ECO rounds on a copy of the routed base database (round 2 by `flow/eco_timing.tcl` under the model), and its hand-off views in `build/eco/views` |
-| `make check-touched` | counts the instances that the ECO rounds touched, against the base |
+| `make cts`, `make route`, `make finish` | clock trees, routing, fill, GDS, picture and bump list of the netlist-freeze database, which every revision is made from |
+| `make base`, `make base-survey`, `make base-own` | the base revision: ECO rounds (`flow/eco_timing.tcl`) under the model on a copy of the netlist-freeze database, the timing survey of its start and rounds at 0.980 ns, and its own checks with the touched count (`make check-touched-base`) |
+| `make views` | the base revision's hand-off views in `build/views`, from its stepping: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make eco`, `make eco-views` | the production revision: ECO rounds on a copy of the netlist-freeze database (round 2 by `flow/eco_timing.tcl` under the model), and its hand-off views in `build/eco/views` |
+| `make check-touched` | counts the instances that production's ECO rounds touched, against the netlist-freeze database |
 | `make contested`, `make contested-views` | the contested-flag revision: the patched RTL and bench in `build/contested/source`, the gate-level patch and the ECO stage on a copy of the routed production database, and its hand-off views in `build/contested/views` |
 | `make contested-own` | the own checks of the contested-flag revision, with both equivalence proofs (`make equiv-contested`, `make equiv-confined`) and its touched count against production (`make check-touched-contested`) |
 | `make fast`, `make fast-views`, `make fast-survey` | the speed grade: ECO rounds (`flow/eco_timing.tcl`) on a copy of the routed contested-flag database, its hand-off views in `build/fast/views`, and the timing survey of each round at 0.889 ns under the model (failing endpoints by class, histogram, worst paths, SRAM clock arrivals) |
 | `make fast-own` | the own checks of the speed grade, with its touched count against the contested-flag database and the base (`make check-touched-fast`, `make check-touched-fast-base`) and the equivalence proof (`make equiv-fast`) |
-| `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested`, `make drc-seeds-fast` | more draws of the sign-off DRC windows on a revision's GDS, and the windows covered |
-| `make drc-undrawn`, `make drc-undrawn-eco`, `make drc-undrawn-contested`, `make drc-undrawn-fast`, `make drc-undrawn-selftest` | the kit's DRC deck on a revision's windows that no sign-off draw reached, judged against the rules of the drawn windows, and its broken case |
+| `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested`, `make drc-seeds-fast` | 28 more draws of the sign-off DRC windows on a revision's GDS, side by side with `DRC_PARALLEL` and `DRC_JOBS`, or those named in `DRC_DRAW`, and the windows covered |
+| `make drc-undrawn`, `make drc-undrawn-eco`, `make drc-undrawn-contested`, `make drc-undrawn-fast`, `make drc-undrawn-selftest` | the kit's DRC deck on a revision's windows that no sign-off draw of the same layout reached, judged against the rules of the drawn windows, and its broken and stale cases |
 | `make sram-model`, `make sram-model-selftest` | the SRAM corner model from the production database of release 1.2, held to the committed `constraints/sram_model.sdc` and `doc/sram_model.rst`, and its broken cases |
 | `make eco-survey` | the timing survey under the model of production rounds 1 and 2 |
-| `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars, which the frozen base is judged without) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
+| `make signoff` | rebuilds all four revisions from a clean checkout, runs the sign-off command on each (`SIGNOFF_FLAGS=--release` for the release bars, on every revision, so the target fails unless all four pass; `SIGNOFF_REVISIONS` picks some) and the project's own checks (floorplan and scan targets, clock tree, SLVT share, scan shift, four-state reset check on the RTL and the routed netlist, equivalence, touched instances) |
 
 Results go to `build/`, which may be a link to a cache folder. The repository
 needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
