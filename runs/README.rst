@@ -67,6 +67,13 @@ named in the first column.
    r20_base_stepping      5c825ce timing (B)   +12.9  0      +12.2   n/a       n/a 66,332 9,809
    r20_base_stepping      6b7a549 ECO (B2)     +11.1  0      +14.0   n/a       0   66,382 9,812
    r20_base_stepping      6b7a549 timing (B2)  +12.9  0      +12.5   n/a       n/a 66,382 9,812
+   r21_release_gate       5c825ce sign-off (M) -13.9  -68.8  +7.5    n/a       0   65,480 9,746
+   r22_drc_windows_base   19b1de5 DRC (B)      n/a    n/a    n/a     n/a       0   66,382 9,812
+   r22_drc_windows_base   19b1de5 DRC (C)      n/a    n/a    n/a     n/a       0   65,909 9,782
+   r23_release_1_4        19b1de5 sign-off     +12.9  0      +12.5   n/a       0   66,382 9,812
+   r23_release_1_4        19b1de5 sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
+   r23_release_1_4        19b1de5 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
+   r23_release_1_4        19b1de5 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
    ====================== ======= ============ ====== ====== ======= ========= === ====== =============
 
 In r01 the slack is synthesis's own estimate with its wire model. The sign-off
@@ -86,11 +93,14 @@ netlist-freeze database at 0.980 ns under the model, the ECO (B12) and timing
 with a 12 ps hold target, the ECO (B) and ECO (B2) rows the flow's timing of
 rounds 1 and 2 as built, and the timing (B) and timing (B2) rows sign-off's
 timing of them (``--only slack,electrical,frozen``, and clocks for round 2),
-all at 0.980 ns. The DRC rows of r17 and r19 are the further sign-off draws of
-the DRC windows and the kit's deck on the windows that no draw reached, on the
-revision marked. The ECO (C) row of r15 is the contested-flag stage's own
-timing, which does not read the model. The ECO round 1, ECO (C), ECO (B12),
-ECO (B) and ECO round 3 rows are the flow's own timing of the stage on
+all at 0.980 ns. The sign-off (M) row of r21 is the whole run with the release
+bars on the netlist-freeze database under the model, which ended SIGNOFF FAIL.
+From r23 on, an unmarked sign-off row is the base stepping. The DRC rows of
+r17, r19 and r22 are the further sign-off draws of the DRC windows and the
+kit's deck on the windows that no draw reached, on the revision marked, (B)
+being the base stepping. The ECO (C) row of r15 is the contested-flag stage's
+own timing, which does not read the model. The ECO round 1, ECO (C), ECO
+(B12), ECO (B) and ECO round 3 rows are the flow's own timing of the stage on
 extracted wires. Their DRC column counts markers of the kit's deck beyond
 those of stock blocks; other DRC figures are the router's. r06 measured power
 and static drop alone. The cells column counts standard cells without taps and
