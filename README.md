@@ -11,24 +11,45 @@ arrived. Tables and counters are reached over an AXI4-Lite slave.
 
 The block is one flat level, `kerria_icu`, in ASAP7 with five candidate lanes
 and ten 256x64 SRAM macros. The base revision runs at 1.02 GHz (0.980 ns)
-and the production revision at 1.0625 GHz (0.941 ns), made from the routed
-base database by timing ECO rounds. Everything is implemented at 0.941 ns
-from the first run. The SRAM has a typical timing view only, so the
-constraints scale its arcs and checks at each corner as the kit's cells on its
-own paths scale (the SRAM corner model of the specification). The contested-flag revision, also at 0.941 ns, is a
+and the production revision at 1.0625 GHz (0.941 ns). Both are made from the
+same routed database, the netlist-freeze database, by timing ECO rounds.
+Everything is implemented at 0.941 ns from the first run. The SRAM has a
+typical timing view only, so the constraints scale its arcs and checks at
+each corner as the kit's cells on its own paths scale (the SRAM corner model
+of the specification). The contested-flag revision, also at 0.941 ns, is a
 functional ECO on the routed production database that sets bit 27 of each
 combined candidate when another lane claimed the same segment. The speed
 grade runs the contested-flag revision at 1.125 GHz (0.889 ns), made from its
 routed database by timing ECO rounds, for systems with a shorter Level-1
 latency allotment.
 
+| revision | period | made from | by |
+|---|---|---|---|
+| netlist-freeze database | 0.941 ns (implementation) | the frozen RTL | the flow, synthesis to GDS (runs r03 to r07) |
+| base | 0.980 ns | a copy of the netlist-freeze database | two timing ECO rounds under the model (`make base`, run r20) |
+| production | 0.941 ns | a copy of the netlist-freeze database | two timing ECO rounds, the second under the model (`make eco`, runs r09 and r14) |
+| contested-flag | 0.941 ns | a copy of the routed production database | the functional ECO of the contested flag (`make contested`, runs r10 and r15) |
+| speed grade | 0.889 ns | a copy of the routed contested-flag database | three timing ECO rounds under the model (`make fast`, run r15) |
+
 <img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
-Routed layout of the base revision (run r07; production adds 374 buffers,
-38 threshold swaps and 5 re-tapped SRAM clock buffers, runs r09 and r14, and
-the contested-flag revision 60 cells more): window SRAMs
-along the north edge, pT SRAMs along the south edge, the match array between
-them, segment pins on the west edge and sorter outputs on the east edge.
+Routed layout of the netlist-freeze database (run r07), from which every
+revision is made: window SRAMs along the north edge, pT SRAMs along the south
+edge, the match array between them, segment pins on the west edge and sorter
+outputs on the east edge. The base stepping adds 902 cells to it and swaps 6
+(run r20); production adds 374 buffers, 38 threshold swaps and 5 re-tapped
+SRAM clock buffers (runs r09 and r14), and the contested-flag revision 60
+cells more on production.
+
+<img src="doc/images/base_changes.png" width="300" alt="Cells that the base stepping added (blue) and swapped (red), over the SRAMs">
+
+The 902 cells that the base stepping's two rounds added (blue) and the 6
+that they swapped to SLVT (red), over the ten SRAMs (run r20). Most of the
+hold buffers sit along the west edge, at the input stage's port registers
+behind the segment pins; the others, at scan inputs, AXI and control
+registers and SRAM inputs, spread over the die. The swaps are on the two
+window-SRAM reads that the clock re-taps left under +10 ps in the flow. The five window
+SRAMs' clock buffers that the rounds re-tapped are not marked.
 
 <img src="doc/images/fast_swaps.png" width="300" alt="Cells of the speed grade swapped from LVT to SLVT, over the SRAMs">
 
@@ -37,68 +58,72 @@ the ten SRAMs. They sit on the match cells' carry chains in the middle of the
 die, on the window SRAMs' read paths below the north band, at the window
 SRAMs' clock pins, and on the counters' increment logic near the south band.
 
-**Status: release 1.3 is commit e4f7042.** Its release run (r18) rebuilt all
-four revisions from a clean checkout. Under the SRAM corner model, the new
-steppings of production, contested-flag and the speed grade passed the whole
-sign-off with the release bars (SIGNOFF PASS), and the project's own checks
-passed on each. The base is the frozen database of release 1.2: under the
-model it misses setup at SS by 13.9 ps on seven window-SRAM reads (runs r14
-and r18), so it is not signed off in release 1.3. Its sign-off is open
-(`tb/pending`, `kerria_icu:slack:setup/func/SS`), it is judged without the
-release bars, and it is not changed.
+**Status: release 1.4 is commit 19b1de5.** Its release run (r23) rebuilt
+all four revisions from a clean checkout, and each passed the whole sign-off
+with the release bars (SIGNOFF PASS) and the project's own checks: the base
+at 1.02 GHz, production at 1.0625 GHz, contested-flag at 1.0625 GHz and the
+speed grade at 1.125 GHz, all under the SRAM corner model. The release
+target now fails when any revision is not SIGNOFF PASS (run r21).
 
-The production stepping was made from the routed base database by two ECO
-rounds: 34 hold buffers (round 1), and under the model five window-SRAM clock
-buffers re-tapped higher up the tree, 38 LVT-to-SLVT swaps and 340 hold
-buffers (round 2, run r14), 417 instances in all (0.64%). The contested-flag
-stepping is the same functional patch on it (38 gates, 10 flip-flops and
-12 scan buffers added, 5 tie cells removed, 65 instances, 0.10%), with both
-equivalence proofs. The speed grade runs the contested-flag stepping at
-1.125 GHz, made by three ECO rounds under the model: the window SRAMs' clock
-buffers to SLVT and those of lanes 3 and 4 onto the root net, 353 swaps and
-341 hold buffers (699 instances, 1.06%, run r15), and its routed netlist is
-proved equivalent to the patched RTL. The netlist of base and production is
-frozen (run r07): the RTL since commit 85b7eb4, the outline (die 145.260 x
-203.364 um), floorplan, pins, macros and power grid since commit 84f6ebc, and
-the supply feed handed to the chip since commit 201e3f3. The DRC deck runs on
-a sample of the die's 315 windows, so more draws were run on the GDS of
-every revision (15 seeds, and 28 on production and the speed grade), and the
-windows that no draw reaches (74 on base and contested-flag, 59 on the other
-two) were checked by the project's own run of the kit's deck, with no marker
-beyond the stock rules (runs r16, r17 and r19). Open items and weaknesses of the bench are listed
-in `tb/pending`, and the release notes are below.
+The base stepping was made from the netlist-freeze database by two timing
+ECO rounds under the model: the five window SRAMs' clock buffers re-tapped
+one or two levels up the tree, 6 LVT-to-SLVT swaps and 852 hold buffers
+(round 1), and 50 more hold buffers (round 2, run r20), 913 instances in all
+(1.39%). Its worst SRAM read at SS went from -13.9 to +12.9 ps, and hold at
+FF from +7.5 to +12.5 ps. The production stepping was made from the same
+database by two ECO rounds: 34 hold buffers (round 1), and under the model
+five window-SRAM clock buffers re-tapped higher up the tree, 38 LVT-to-SLVT
+swaps and 340 hold buffers (round 2, run r14), 417 instances in all (0.64%).
+The contested-flag stepping is the same functional patch on production (38
+gates, 10 flip-flops and 12 scan buffers added, 5 tie cells removed, 65
+instances, 0.10%), with both equivalence proofs. The speed grade runs the
+contested-flag stepping at 1.125 GHz, made by three ECO rounds under the
+model: the window SRAMs' clock buffers to SLVT and those of lanes 3 and 4
+onto the root net, 353 swaps and 341 hold buffers (699 instances, 1.06%, run
+r15), and its routed netlist is proved equivalent to the patched RTL. The
+netlist-freeze database is frozen (run r07): the RTL since commit 85b7eb4,
+the outline (die 145.260 x 203.364 um), floorplan, pins, macros and power
+grid since commit 84f6ebc, and the supply feed handed to the chip since
+commit 201e3f3; `make` still builds it byte for byte (final DEF fd78b6e1).
+The DRC deck runs on a sample of the die's 315 windows, so more draws were
+run on the GDS of every revision (19 of the listing's 28 seeds on the base,
+its 13 further seeds on contested-flag, and all 28 on production and the
+speed grade), and the windows that no draw reached (68 on the base, 102 on
+contested-flag, 59 on the other two) were checked by the project's own run
+of the kit's deck, with no marker beyond the stock rules (runs r19 and r22).
+Open items and weaknesses of the bench are listed in
+`tb/pending`, and the release notes are below.
 
 ## Targets and results
 
-Each figure names its run and that run's commit. r18 is the release run of
-release 1.3 from a clean checkout of commit e4f7042, with the release bars on
-the three steppings, r17 and r19 the DRC windows of the steppings, r16 the
-whole sign-off that r18 repeated, and r13 the release run of
-release 1.2. Figures marked (est.) rest on the 4 mW per SRAM that the
-specification gives for analysis. SRAM-bound paths rest on the corner model
-of the SRAM's typical view, and the worst setup path at SS is an SRAM read in
-every revision (r18).
+Each figure names its run and that run's commit. r23 is the release run of
+release 1.4 from a clean checkout of commit 19b1de5, with the release bars on
+all four revisions; r22 the DRC windows of the base and contested-flag GDS,
+r19 those of production and the speed grade, and r20 the base stepping.
+Figures marked (est.) rest on the 4 mW per SRAM that the specification gives
+for analysis. SRAM-bound paths rest on the corner model of the SRAM's typical
+view, and the worst setup path at SS is an SRAM read in every revision (r23).
 
 | target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns | speed grade, 0.889 ns |
 |---|---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r18 (e4f7042) | all pass, r18 (e4f7042) | all pass with the patched bench, r18 (e4f7042) | all pass with the patched bench, r18 (e4f7042) |
-| throughput | at least 1.0 frame per cycle | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) | 1.0, r18 (e4f7042) |
-| latency, input pins to output pins | at most 10 cycles | 10, r18 (e4f7042) | 10, r18 (e4f7042) | 10, r18 (e4f7042) | 10, r18 (e4f7042) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) | 100%, 99.2%, r18 (e4f7042) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r18 (e4f7042) | 29 of 30, 20 of 20, r18 (e4f7042) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r18 (e4f7042) | 29 of 30, 20 of 20, r18 (e4f7042) |
-| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the base's netlist | the base's netlist | the base's netlist |
-| starting utilization | 56% | 56.2%, r02 (1c70647) | the base's floorplan | the base's floorplan | the base's floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) | unchanged (frozen check), r18 (e4f7042) |
-| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the base's placement | the base's placement | the base's placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | -13.9 ps, SRAM read, under the model (open, kept frozen), r18 (e4f7042); +81.7 ps under release 1.2's 10%, r13 (e0270d1) | +15.2 ps, SRAM read, r18 (e4f7042) | +15.2 ps, SRAM read, r18 (e4f7042) | +10.8 ps, SRAM read, r18 (e4f7042) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +7.5 ps at FF, r18 (e4f7042) | +10.7 ps at FF, r18 (e4f7042) | +9.1 ps at FF, r18 (e4f7042) | +10.6 ps at FF, r18 (e4f7042) |
-| SLVT share of cells | at most 35% | 0.5%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 0.6%, r18 own checks (e4f7042) | 1.1%, r18 own checks (e4f7042) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 15.7 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 21.3 ps, 45.8 ps, r18 (e4f7042) | 24.8 ps, 45.8 ps, r18 (e4f7042) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r18 (e4f7042); 241 of 315 windows in 16 draws and the other 74 by the kit's deck with no marker beyond the stock rules, r16 | pass, r18 (e4f7042); 256 of 315 windows in 29 draws and the other 59 by the kit's deck with no marker beyond the stock rules, r19 | pass, r18 (e4f7042); 241 windows in 16 draws and the other 74 by the kit's deck, as for the base, r17 | pass, r18 (e4f7042); 256 windows in 29 draws and the other 59 by the kit's deck, as for production, r19 |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.54% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.59%, VSS 2.59% (est.), r18 (e4f7042) | VDD 2.69%, VSS 2.66% (est.), r18 (e4f7042) |
-| power on the workload, TT | recorded | 121.4 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 124.8 mW (est.), r18 (e4f7042) | 129.9 mW (est.), r18 (e4f7042) |
-| touched instances | at most 4% of the start's instances (65,490 for production and contested-flag, 65,919 for the speed grade), fill and taps aside | | 417 (0.64%) against the base, r18 own checks (e4f7042) | 65 (0.10%) against production, r18 own checks (e4f7042) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the base, r18 own checks (e4f7042) |
-| whole sign-off | SIGNOFF PASS | SIGNOFF OPEN (29 passed, slack open; judged without the release bars), r18 (e4f7042); SIGNOFF PASS under release 1.2's constraints, r13 (e0270d1) | SIGNOFF PASS with the release bars (31 passed), r18 (e4f7042) | SIGNOFF PASS with the release bars (32 passed), r18 (e4f7042) | SIGNOFF PASS with the release bars (31 passed), r18 (e4f7042) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r23 (19b1de5) | all pass, r23 (19b1de5) | all pass with the patched bench, r23 (19b1de5) | all pass with the patched bench, r23 (19b1de5) |
+| throughput | at least 1.0 frame per cycle | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) |
+| latency, input pins to output pins | at most 10 cycles | 10, r23 (19b1de5) | 10, r23 (19b1de5) | 10, r23 (19b1de5) | 10, r23 (19b1de5) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r23 (19b1de5) | 29 of 30, 20 of 20, r23 (19b1de5) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r23 (19b1de5) | 29 of 30, 20 of 20, r23 (19b1de5) |
+| cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the same netlist | the same netlist | the same netlist |
+| starting utilization | 56% | 56.2%, r02 (1c70647) | the same floorplan | the same floorplan | the same floorplan |
+| outline | height 1.4 x width | 145.260 x 203.364 um, unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) |
+| placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the same placement | the same placement | the same placement |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +12.9 ps, SRAM read, r23 (19b1de5); -13.9 ps on the netlist-freeze database under the model, r18 (e4f7042) and r21 (5c825ce) | +15.2 ps, SRAM read, r23 (19b1de5) | +15.2 ps, SRAM read, r23 (19b1de5) | +10.8 ps, SRAM read, r23 (19b1de5) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +12.5 ps at FF, r23 (19b1de5) | +10.7 ps at FF, r23 (19b1de5) | +9.1 ps at FF, r23 (19b1de5) | +10.6 ps at FF, r23 (19b1de5) |
+| SLVT share of cells | at most 35% | 0.6%, r23 own checks (19b1de5) | 0.6%, r23 own checks (19b1de5) | 0.6%, r23 own checks (19b1de5) | 1.1%, r23 own checks (19b1de5) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 23.5 ps, 45.8 ps, r23 (19b1de5) | 21.3 ps, 45.8 ps, r23 (19b1de5) | 21.3 ps, 45.8 ps, r23 (19b1de5) | 24.8 ps, 45.8 ps, r23 (19b1de5) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r23 (19b1de5); 247 of 315 windows in 20 draws (the whole run and 19 of the 28 seeds) and the other 68 by the kit's deck with no marker beyond the stock rules, r22 (19b1de5) | pass, r23 (19b1de5); 256 of 315 windows in 29 draws and the other 59 by the kit's deck with no marker beyond the stock rules, r19 (147dc27) | pass, r23 (19b1de5); 213 windows in 14 draws (the whole run and the 13 further seeds) and the other 102 by the kit's deck with no marker beyond the stock rules, r22 (19b1de5) | pass, r23 (19b1de5); 256 windows in 29 draws and the other 59 by the kit's deck, as for production, r19 (147dc27) |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.55% (est.), r23 (19b1de5) | VDD 2.59%, VSS 2.59% (est.), r23 (19b1de5) | VDD 2.59%, VSS 2.59% (est.), r23 (19b1de5) | VDD 2.69%, VSS 2.66% (est.), r23 (19b1de5) |
+| power on the workload, TT | recorded | 121.7 mW (est.), r23 (19b1de5) | 124.8 mW (est.), r23 (19b1de5) | 124.8 mW (est.), r23 (19b1de5) | 129.9 mW (est.), r23 (19b1de5) |
+| touched instances | at most 4% of the start's instances (65,490 for base, production and contested-flag, 65,919 for the speed grade), fill and taps aside | 913 (1.39%) against the netlist-freeze database, r23 own checks (19b1de5) | 417 (0.64%) against the netlist-freeze database, r23 own checks (19b1de5) | 65 (0.10%) against production, r23 own checks (19b1de5) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the netlist-freeze database, r23 own checks (19b1de5) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (32 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) |
 
 ## What is closed and what is open
 
@@ -112,37 +137,47 @@ Closed:
 - the SRAM corner model: its derivation from the cells on the SRAM's paths
   (`make sram-model`), the model in every revision's constraints and
   hand-off views, and review rows W1 to W9 (run r14)
+- the base stepping at 0.980 ns under the model: the survey of the
+  netlist-freeze database, two timing ECO rounds (clock re-taps, swaps and
+  hold buffers), review rows X1 to X10 (run r20), and its sign-off with the
+  release bars (run r23)
 - production round 2 under the model: clock re-taps, swaps and hold buffers
-  planned from the survey, and its sign-off (runs r14, r16, r18)
+  planned from the survey, and its sign-off (runs r14, r16, r18, r23)
 - the contested flag: interface, RTL and bench patches, the gate-level patch
   and its ECO stage, both equivalence proofs, review rows U1 to U3, and its
-  sign-off on the new production stepping (runs r10, r15, r16, r18)
+  sign-off on the production stepping (runs r10, r15, r16, r18, r23)
 - the speed grade at 0.889 ns under the model: three ECO rounds planned from
-  the timing survey, and its sign-off (runs r15, r16, r17, r18)
+  the timing survey, and its sign-off (runs r15, r16, r17, r18, r23)
 - scan shift through all 16 chains and the four-state reset check on every
   routed netlist
-- release 1.3: the release run from a clean checkout, with the release bars
-  on production, contested-flag and the speed grade (run r18)
+- the release target fails on a revision that is not SIGNOFF PASS, shown on
+  the netlist-freeze database under the model (run r21)
+- release 1.4: the release run from a clean checkout, with the release bars
+  on all four revisions (run r23)
 
 Open:
 
-- The base revision, frozen as released in 1.2, misses setup at SS under the
-  SRAM corner model by 13.9 ps on seven window-SRAM reads (runs r14 and r18).
-  It is not changed, its sign-off under the model is open, and release 1.3
-  does not sign it off.
 - The sign-off DRC deck draws its windows by their content and never reaches
-  those over the SRAMs. On base and contested-flag 16 draws checked 241 of
-  the 315 windows, and on production and the speed grade 29 draws checked
-  256, as many as the 80 draws listed on release 1.2's speed grade reached
-  (the other 51 seeds of that listing were not run here). The project's own run of the kit's
-  deck stood in for the other 74 or 59, with no marker beyond the stock rules
-  (runs r16, r17 and r19). That stand-in is not the sign-off command's check.
-- Hold at FF keeps +7.5 ps (base), +10.7 ps (production), +9.1 ps
-  (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (runs r16
-  and r18).
-  The base and the contested-flag revision keep endpoints under the 10 ps
-  that the flow repairs to, and the contested-flag stage repairs no hold
-  (`hold_margin_ff`). The sign-off limit is zero.
+  those over the SRAMs. On the base stepping the whole run and 19 of the
+  listing's 28 seeds checked 247 of the 315 windows (the other 9 seeds were
+  not run), on contested-flag the whole run and the 13 further seeds checked
+  213 (its first 15 seeds, drawn on the same GDS in run r17, were not drawn
+  again), and on production and the speed grade 29 draws checked 256, as
+  many as the 80 draws listed on release 1.2's speed grade reached. The
+  project's own run of the kit's deck stood in for the other 68, 102 or 59
+  windows, with no marker beyond the stock rules (runs r19 and r22). That
+  stand-in is not the sign-off command's check (`drc_window_coverage`).
+- Hold at FF keeps +12.5 ps (base), +10.7 ps (production), +9.1 ps
+  (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (run
+  r23). The contested-flag revision keeps endpoints under the 10 ps that the
+  flow repairs to, since its stage repairs no hold (`hold_margin_ff`). The
+  sign-off limit is zero.
+- The timing rounds' clock lever leaves out the load that a moved buffer
+  adds to the net it joins (`clock_lever_tap_load`, review row X1), and the
+  rounds place hold buffers without timing them again
+  (`hold_repair_one_pass`, X3): production and contested-flag keep lane 4's
+  pT SRAM `wd_in[22]` at +12.2 ps of hold at FF. Neither round script is
+  changed, so that the released steppings stay as they are.
 - The SRAM corner model is a proxy for a characterized view: its hold check
   at FF keeps the 10% floor, its output slew is not scaled, and its write
   factor counts the launch registers' arcs, without which it would be 1.5188
@@ -179,6 +214,52 @@ needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
+
+## Release 1.4
+
+Release 1.4 is commit 19b1de5. What changed since release 1.3:
+
+- The base revision is a stepping of its own. `make base` copies the
+  netlist-freeze database (final DEF fd78b6e1, the base of releases 1.2 and
+  1.3) to `build/base` and runs two timing ECO rounds of
+  `flow/eco_timing.tcl` at 0.980 ns under the SRAM corner model: the first
+  re-taps the five window SRAMs' clock buffers one or two levels up the tree,
+  swaps 6 cells to SLVT and adds 852 hold buffers, and the second repairs
+  hold again with 50 buffers (run r20). 913 instances are touched (902
+  added, 6 swapped, 5 reconnected), 1.39% of 65,490. The worst SRAM read at
+  SS went from -13.9 to +12.9 ps in sign-off's timing, and hold at FF from
+  +7.5 to +12.5 ps, with no endpoint under the flow's 10 ps. The stepping's
+  routed netlist is proved equivalent to the frozen RTL, shifts through all
+  16 chains and passes the four-state reset check (`make base-own`). The
+  base's configuration holds it to the netlist-freeze database with
+  production's frozen items and placement, and `make views` writes its
+  hand-off views. Its final DEF is 972de7c1.
+- Production, contested-flag and the speed grade are release 1.3's, byte for
+  byte (final DEFs b3187e8e, 60d9def4 and 53663de6). Production is made from
+  the netlist-freeze database, not from the base stepping, and `make`
+  still builds that database as before.
+- `make signoff` gives every revision the same flags, so under `--release`
+  it fails unless all four are SIGNOFF PASS. Run r21 shows it failing on the
+  netlist-freeze database under the model (exit 2, SIGNOFF FAIL, setup at SS
+  -13.9 ps).
+- Every revision's further DRC draws take the same 28 seeds (`DRC_SEEDS`),
+  side by side with `DRC_PARALLEL`, and the stand-in of the undrawn windows
+  counts a draw only if it passed and drew the same layout, by the DEF's
+  content (`tests/cases/drc_undrawn_stale`).
+- Review rows X1 to X10 of the base round, and the specification's SRAM hold
+  margin corrected to the flow's 10 ps.
+
+Its release run (r23): `make signoff SIGNOFF_FLAGS=--release` from a clean
+checkout of commit 19b1de5 gave SIGNOFF PASS with the release bars on all
+four revisions and passed the project's own checks on each, with six
+EQUIVALENT proofs, in 3 h 44 min on 8 jobs beside DRC draws, with exit 0.
+The five final DEFs (netlist-freeze database, base, production,
+contested-flag and speed grade) were those that runs r18 and r20 judged,
+byte for byte. Commits after 19b1de5 record these results and the DRC
+windows of the base and contested-flag GDS (run r22), and reword the
+pending row of DRC window coverage; they change no design file,
+configuration, check or flow step. Views of one release must not be mixed
+with those of another: the base's views of release 1.4 are the stepping's.
 
 ## Release 1.3
 
