@@ -43,8 +43,10 @@ and its draws drew together:
 
 The stand-in, ``checks/drc_undrawn.py`` as ``make drc-undrawn`` and ``make
 drc-undrawn-contested`` run it but with the folders of the draws that ran in
-place of all 28 (the make targets name every seed, and a missing draw fails
-them), ran the kit's deck on the windows that no draw reached:
+place of all 28, called by hand (the make targets count every seed of
+``DRC_SEEDS``, and a missing draw fails them; ``DRC_SEEDS`` set on make's
+command line to the seeds drawn, as for the self-test below, gives the same
+command), ran the kit's deck on the windows that no draw reached:
 
 .. code-block:: text
 

@@ -66,11 +66,9 @@ speed grade at 1.125 GHz, all under the SRAM corner model. The release
 target now fails when any revision is not SIGNOFF PASS (run r21).
 
 The base stepping was made from the netlist-freeze database by two timing
-ECO rounds under the model: the five window SRAMs' clock buffers re-tapped
-one or two levels up the tree, 6 LVT-to-SLVT swaps and 852 hold buffers
-(round 1), and 50 more hold buffers (round 2, run r20), 913 instances in all
-(1.39%). Its worst SRAM read at SS went from -13.9 to +12.9 ps, and hold at
-FF from +7.5 to +12.5 ps. The production stepping was made from the same
+ECO rounds under the model, 913 instances in all (1.39%, run r20; see the
+release note below): its worst SRAM read at SS went from -13.9 to +12.9 ps,
+and hold at FF from +7.5 to +12.5 ps. The production stepping was made from the same
 database by two ECO rounds: 34 hold buffers (round 1), and under the model
 five window-SRAM clock buffers re-tapped higher up the tree, 38 LVT-to-SLVT
 swaps and 340 hold buffers (round 2, run r14), 417 instances in all (0.64%).
