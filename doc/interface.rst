@@ -160,15 +160,20 @@ the access latency table).
    table read, AR handshake to ``RVALID``                                   4th ``s_axi_aclk`` edge
    CTRL or counter write, handshake to the edge at which it applies         4th ``clk`` edge
    table write, handshake to the edge at which every copy is written        8th ``clk`` edge
+   register read, handshake to the edge after which its value is taken      3rd ``clk`` edge
    frame at the pins in cycle 0 to its DROP_COUNT increment                 ``clk`` edge 3
    frame at the pins in cycle 0 to its BEYOND and CONFLICT increments       ``clk`` edge 9
    ======================================================================== =========================
 
-Edges are counted from the handshake edge, which is also a ``clk`` edge. A
-channel's ready rises again at the edge of its response handshake. When a
-write and a read are handshaked at the same edge, the write's response comes
-first and the read's follows two ``s_axi_aclk`` edges after it for registers,
-three for tables.
+Edges are counted from the handshake edge, which is also a ``clk`` edge. The
+register read row holds when no other access is in service. A refused access
+is one that is answered SLVERR or DECERR without reaching a table: a table
+access while LOAD_READY = 0, a table read with READ_LANE >= ``LANES``, and any
+unmapped address. A channel's ready rises again at the edge of its response
+handshake. When a write and a read are handshaked at the same edge, the
+write's response comes first and the read's follows two ``s_axi_aclk`` edges
+after it when the read is a register read or refused, three when it is a table
+read, whatever the write.
 
 Registers
 =========
@@ -201,6 +206,12 @@ Any other address answers DECERR, and a write to it has no effect.
    STATUS       others             RO     0         a write to STATUS is ignored and answered OKAY
    each counter [31:0]  count      RW     0         saturating, ``new = min(0xFFFFFFFF, old + increment)``
    ============ ======= ========== ====== ========= ======================================================
+
+BUSY is 1 from the ``clk`` edge that samples an accepted frame to the end of
+that frame's output cycle. LOAD_READY rises at the ``clk`` edge that follows a
+cycle with LOAD = 1 and BUSY = 0. It falls at the edge after the one at which
+LOAD = 0 applies, or at a core reset. Frames dropped in load mode are in no
+stage, and count for neither BUSY nor LOAD_READY.
 
 The resets of CTRL, STATUS and the counters come from ``rst_n`` only. A
 counter write loads the written bytes, so writing 0 clears a counter and any
@@ -284,8 +295,10 @@ Where requests meet
    * - CTRL.LOAD written while frames arrive
      - Each frame is either processed completely or dropped and counted in
        DROP_COUNT, never half. The edge at which the new LOAD applies is given
-       in the access latency table. Writing LOAD = 0 re-enables frames from the
-       next core cycle on.
+       in the access latency table. A frame sampled at the edge at which the
+       new LOAD applies still sees the old value. The first frame to see the
+       new value is the one at the pins in the cycle after that edge, for
+       LOAD = 1 and LOAD = 0 alike.
    * - ``rst_n`` alone, tables
      - Kept. A table write being executed is completed in every copy or not at
        all.
@@ -309,7 +322,9 @@ Where requests meet
      - Low while the AXI domain sees the core reset. The readies are
        registered, so a handshake can still complete at the first
        ``s_axi_aclk`` edge after ``rst_n`` falls. That access is answered once
-       with SLVERR and has no effect.
+       with SLVERR and has no effect. A write of which only AW or only W is
+       taken at such an edge is not yet accepted. Its other half is taken
+       after the reset, and it is then served normally.
    * - ``s_axi_aresetn`` alone, tables, counters, CTRL, LOAD_READY, frames
      - Untouched. A command being executed in the core is either completed
        (in every table copy) or not done at all, and its response is lost.
