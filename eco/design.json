@@ -1,22 +1,22 @@
 {
   "top": "kerria_icu",
   "files": [
-    "rtl/icu_pkg.sv",
-    "rtl/icu_sram_256x64.sv",
-    "rtl/icu_clock_gate.sv",
-    "rtl/icu_reset_sync.sv",
-    "rtl/icu_input_stage.sv",
-    "rtl/icu_window_lookup.sv",
-    "rtl/icu_match_cell.sv",
-    "rtl/icu_select_top2.sv",
-    "rtl/icu_arbiter.sv",
-    "rtl/icu_pt_lookup.sv",
-    "rtl/icu_output_stage.sv",
-    "rtl/icu_axi_slave.sv",
-    "rtl/icu_regs.sv",
-    "rtl/icu_table_loader.sv",
-    "rtl/icu_control.sv",
-    "rtl/kerria_icu.sv"
+    "build/reset/source/rtl/icu_pkg.sv",
+    "build/reset/source/rtl/icu_sram_256x64.sv",
+    "build/reset/source/rtl/icu_clock_gate.sv",
+    "build/reset/source/rtl/icu_reset_sync.sv",
+    "build/reset/source/rtl/icu_input_stage.sv",
+    "build/reset/source/rtl/icu_window_lookup.sv",
+    "build/reset/source/rtl/icu_match_cell.sv",
+    "build/reset/source/rtl/icu_select_top2.sv",
+    "build/reset/source/rtl/icu_arbiter.sv",
+    "build/reset/source/rtl/icu_pt_lookup.sv",
+    "build/reset/source/rtl/icu_output_stage.sv",
+    "build/reset/source/rtl/icu_axi_slave.sv",
+    "build/reset/source/rtl/icu_regs.sv",
+    "build/reset/source/rtl/icu_table_loader.sv",
+    "build/reset/source/rtl/icu_control.sv",
+    "build/reset/source/rtl/kerria_icu.sv"
   ],
   "inc": [],
   "clocks": [
@@ -46,8 +46,8 @@
   "bench": {
     "top": "kerria_icu_tb",
     "files": [
-      "tb/icu_model_pkg.sv",
-      "tb/kerria_icu_tb.sv"
+      "build/reset/source/tb/icu_model_pkg.sv",
+      "build/reset/source/tb/kerria_icu_tb.sv"
     ],
     "inc": [],
     "data": [],
