@@ -18,9 +18,11 @@ all: place
 
 include mk/common.mk
 include $(sort $(wildcard tools/*.mk))
-include $(sort $(filter-out mk/common.mk mk/base.mk mk/eco.mk mk/contested.mk mk/fast.mk mk/model.mk,$(wildcard mk/*.mk)))
-# The production revision builds on the base revision's rules, the base stepping on both, the
+include $(sort $(filter-out mk/common.mk mk/base.mk mk/eco.mk mk/contested.mk mk/fast.mk mk/model.mk mk/reset.mk,$(wildcard mk/*.mk)))
+# The reset mend's sources and last stage come first, since every revision ends with it. The
+# production revision builds on the base revision's rules, the base stepping on both, the
 # contested-flag revision on the first two, and the speed grade on all of them.
+include mk/reset.mk
 include mk/eco.mk
 include mk/base.mk
 include mk/contested.mk

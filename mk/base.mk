@@ -8,6 +8,8 @@
 BASE_DIR := $(BUILD)/base
 BASE_PERIOD_PS := 980
 BASE_FINAL := $(BASE_DIR)/final
+# the base revision: the stepping with the reset mend (mk/reset.mk)
+BASE_RELEASE := $(BASE_DIR)/reset
 
 # Round 0 is the netlist-freeze database as routed, copied so that no later step can write to it.
 $(BASE_DIR)/round0/final.odb: $(LAYOUT_DIR)/final.odb $(LAYOUT_DIR)/final.gds
@@ -47,30 +49,39 @@ $(BASE_FINAL)/final.odb: $(BASE_DIR)/$(BASE_LAST_ROUND)/final.odb
 
 $(BASE_FINAL)/final.gds: $(BASE_FINAL)/final.odb
 
-# The feed points must come out as the netlist-freeze database's, since M8 and M9 are frozen.
-$(BASE_FINAL)/bumps.toml: $(BASE_FINAL)/final.odb checks/bumps.py
-	python3 checks/bumps.py --def $(BASE_FINAL)/final.def --pitch 50 --pad 16 --output $@
+$(eval $(call reset_stage,base_reset,$(BASE_FINAL),$(BASE_RELEASE),$(BASE_PERIOD_PS)))
 
-# The base revision's hand-off views are the stepping's (make views).
-$(eval $(call revision_views,$(BASE_FINAL),$(VIEWS_DIR),$(BASE_PERIOD_PS)))
+# The base revision's hand-off views (make views)
+$(eval $(call revision_views,$(BASE_RELEASE),$(VIEWS_DIR),$(BASE_PERIOD_PS)))
 
-base: $(BASE_FINAL)/final.odb $(BASE_FINAL)/bumps.toml
+base: $(BASE_RELEASE)/final.odb $(BASE_RELEASE)/bumps.toml $(RESET_SYNTH)
 
-# Instances that the rounds touched, against the netlist-freeze database
-check-touched-base: $(BASE_FINAL)/final.odb
-	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(BASE_FINAL)/final.def --list $(BASE_DIR)/touched.txt
+# Instances that the rounds and the reset mend touched, against the netlist-freeze database, and
+# those of the reset mend alone
+check-touched-base: $(BASE_RELEASE)/final.odb
+	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(BASE_RELEASE)/final.def --list $(BASE_DIR)/touched.txt
+	$(TOUCHED_CHECK) --base $(BASE_FINAL)/final.def --eco $(BASE_RELEASE)/final.def --list $(BASE_DIR)/touched_reset.txt
+
+# The routed netlist against the patched RTL
+equiv-base: private NETLIST := $(BASE_RELEASE)/final.v
+equiv-base: private EQUIV_DIR := $(BUILD)/equiv_base
+equiv-base: private SYNTH_RTL := $(RESET_RTL)
+equiv-base: private SYNTH_DIR := $(RESET_SYNTH_DIR)
+equiv-base: $(BASE_RELEASE)/final.odb $(RESET_SYNTH)
+	$(EQUIV_COMMAND)
 
 # Own checks on the base stepping: touched share, floorplan and scan targets, clock tree, SLVT
-# share, a shift through every chain, the four-state reset check on its netlist, and equivalence
-# of its netlist with the RTL
-base-own:
+# share, a shift through every chain, the four-state reset check with the patched bench on the
+# patched RTL and on its netlist, and equivalence of its netlist with the patched RTL
+base-own: base
 	@status=0; \
 	for target in check-touched-base \
-	    "check-floorplan FLOORPLAN_DEF=$(BASE_FINAL)/final.def FLOORPLAN_CHAINS=$(BASE_FINAL)/scan_chains.txt" \
-	    "check-backend BACKEND_DIR=$(BASE_FINAL)" \
-	    "scan-shift NETLIST=$(BASE_FINAL)/final.v CHAINS=$(BASE_FINAL)/scan_chains.txt" \
-	    "xcheck-netlist XCHECK_NETLIST=$(BASE_FINAL)/final.v" \
-	    "equiv NETLIST=$(BASE_FINAL)/final.v EQUIV_DIR=$(BUILD)/equiv_base"; do \
+	    "check-floorplan FLOORPLAN_DEF=$(BASE_RELEASE)/final.def FLOORPLAN_CHAINS=$(BASE_RELEASE)/scan_chains.txt" \
+	    "check-backend BACKEND_DIR=$(BASE_RELEASE)" \
+	    "scan-shift NETLIST=$(BASE_RELEASE)/final.v CHAINS=$(BASE_RELEASE)/scan_chains.txt" \
+	    "xcheck DESIGN_JSON=eco/reset/design.json" \
+	    "xcheck-netlist XCHECK_NETLIST=$(BASE_RELEASE)/final.v DESIGN_JSON=eco/reset/design.json" \
+	    equiv-base; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "base-own: $$target failed"; status=1; }; \
 	done; \

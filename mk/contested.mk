@@ -5,9 +5,12 @@
 
 CONTESTED_DIR := $(BUILD)/contested
 CONTESTED_SOURCE := $(CONTESTED_DIR)/source
-CONTESTED_PATCHES := eco/contested/rtl.patch eco/contested/tb.patch
+# The reset mend (mk/reset.mk) follows the flag's patch.
+CONTESTED_PATCHES := eco/contested/rtl.patch eco/contested/tb.patch $(RESET_PATCHES)
 CONTESTED_RTL := $(addprefix $(CONTESTED_SOURCE)/,$(SYNTH_RTL))
 CONTESTED_LAYOUT := $(CONTESTED_DIR)/layout
+# the contested-flag revision: the flag's ECO with the reset mend (mk/reset.mk)
+CONTESTED_RELEASE := $(CONTESTED_DIR)/reset
 CONTESTED_VIEWS_DIR := $(CONTESTED_DIR)/views
 
 # Frozen RTL and bench, copied and patched
@@ -17,7 +20,7 @@ $(CONTESTED_SOURCE)/patched: $(BUILD)/stamp/contested_source.sum
 	@rm -rf $(CONTESTED_SOURCE)
 	@mkdir -p $(CONTESTED_SOURCE)
 	cp -r rtl tb $(CONTESTED_SOURCE)/
-	for patch in $(CONTESTED_PATCHES); do patch -s -p1 -d $(CONTESTED_SOURCE) < $$patch || exit 1; done
+	for patch in $(CONTESTED_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(CONTESTED_SOURCE) < $$patch || exit 1; done
 	@touch $@
 
 contested-source: $(CONTESTED_SOURCE)/patched
@@ -58,36 +61,40 @@ $(CONTESTED_LAYOUT)/final.odb: $(BUILD)/stamp/contested_layout.sum
 
 $(CONTESTED_LAYOUT)/final.gds: $(CONTESTED_LAYOUT)/final.odb
 
-$(CONTESTED_LAYOUT)/bumps.toml: $(CONTESTED_LAYOUT)/final.odb checks/bumps.py
-	python3 checks/bumps.py --def $(CONTESTED_LAYOUT)/final.def --pitch 50 --pad 16 --output $@
+$(eval $(call reset_stage,contested_reset,$(CONTESTED_LAYOUT),$(CONTESTED_RELEASE),$(ECO_PERIOD_PS)))
 
-$(eval $(call revision_views,$(CONTESTED_LAYOUT),$(CONTESTED_VIEWS_DIR),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(CONTESTED_RELEASE),$(CONTESTED_VIEWS_DIR),$(ECO_PERIOD_PS)))
 
-contested: $(CONTESTED_LAYOUT)/final.odb $(CONTESTED_LAYOUT)/bumps.toml $(CONTESTED_SYNTH)
+contested: $(CONTESTED_RELEASE)/final.odb $(CONTESTED_RELEASE)/bumps.toml $(CONTESTED_SYNTH) $(RESET_SYNTH)
 contested-views: $(call views_of,$(CONTESTED_VIEWS_DIR))
 
-# Touched instances against the production database, with the same denominator
-check-touched-contested: $(CONTESTED_LAYOUT)/final.odb
-	$(TOUCHED_CHECK) --base $(ECO_FINAL)/final.def --eco $(CONTESTED_LAYOUT)/final.def \
+# Touched instances against the production database before the reset mend, with the same
+# denominator, and those of the reset mend alone
+check-touched-contested: $(CONTESTED_RELEASE)/final.odb
+	$(TOUCHED_CHECK) --base $(CONTESTED_LAYOUT)/final.def --eco $(CONTESTED_RELEASE)/final.def \
+	  --list $(CONTESTED_DIR)/touched_reset.txt
+	$(TOUCHED_CHECK) --base $(ECO_FINAL)/final.def --eco $(CONTESTED_RELEASE)/final.def \
 	  --list $(CONTESTED_DIR)/touched.txt
 
 # The routed netlist against the patched RTL
 .PHONY: equiv-contested equiv-confined
-equiv-contested: private NETLIST := $(CONTESTED_LAYOUT)/final.v
+equiv-contested: private NETLIST := $(CONTESTED_RELEASE)/final.v
 equiv-contested: private EQUIV_DIR := $(BUILD)/equiv_contested
 equiv-contested: private SYNTH_RTL := $(CONTESTED_RTL)
 equiv-contested: private SYNTH_DIR := $(CONTESTED_SYNTH_DIR)
-equiv-contested: $(CONTESTED_LAYOUT)/final.odb $(CONTESTED_SYNTH)
+equiv-contested: $(CONTESTED_RELEASE)/final.odb $(CONTESTED_SYNTH)
 	$(EQUIV_COMMAND)
 
-# The routed netlist against the frozen RTL, with the flag's output registers left out: their
-# inputs are tied low in the netlist's copy, as the frozen RTL ties them. The new registers then
+# The routed netlist against the RTL with the reset mend alone, with the flag's output registers
+# left out: their inputs are tied low in the netlist's copy, as that RTL ties them. The new registers then
 # reach no output, and everything else must still be equal.
 CONTESTED_FLAG_PINS := $(foreach bit,27 59 91 123 155,u_output.out_data[$(bit)]$$_DFF_P_/D)
-equiv-confined: private NETLIST := $(CONTESTED_LAYOUT)/final.v
+equiv-confined: private NETLIST := $(CONTESTED_RELEASE)/final.v
 equiv-confined: private EQUIV_DIR := $(BUILD)/equiv_confined
 equiv-confined: private EQUIV_EXTRA := tie_pins '$(CONTESTED_FLAG_PINS)'
-equiv-confined: $(CONTESTED_LAYOUT)/final.odb
+equiv-confined: private SYNTH_RTL := $(RESET_RTL)
+equiv-confined: private SYNTH_DIR := $(RESET_SYNTH_DIR)
+equiv-confined: $(CONTESTED_RELEASE)/final.odb $(RESET_SYNTH)
 	$(EQUIV_COMMAND)
 
 # Own checks on the contested-flag revision: touched share, floorplan and scan targets, clock
@@ -96,11 +103,11 @@ equiv-confined: $(CONTESTED_LAYOUT)/final.odb
 contested-own: contested
 	@status=0; \
 	for target in check-touched-contested \
-	    "check-floorplan FLOORPLAN_DEF=$(CONTESTED_LAYOUT)/final.def FLOORPLAN_CHAINS=$(CONTESTED_LAYOUT)/scan_chains.txt" \
-	    "check-backend BACKEND_DIR=$(CONTESTED_LAYOUT)" \
-	    "scan-shift NETLIST=$(CONTESTED_LAYOUT)/final.v CHAINS=$(CONTESTED_LAYOUT)/scan_chains.txt" \
+	    "check-floorplan FLOORPLAN_DEF=$(CONTESTED_RELEASE)/final.def FLOORPLAN_CHAINS=$(CONTESTED_RELEASE)/scan_chains.txt" \
+	    "check-backend BACKEND_DIR=$(CONTESTED_RELEASE)" \
+	    "scan-shift NETLIST=$(CONTESTED_RELEASE)/final.v CHAINS=$(CONTESTED_RELEASE)/scan_chains.txt" \
 	    "xcheck DESIGN_JSON=eco/contested/design.json" \
-	    "xcheck-netlist XCHECK_NETLIST=$(CONTESTED_LAYOUT)/final.v DESIGN_JSON=eco/contested/design.json" \
+	    "xcheck-netlist XCHECK_NETLIST=$(CONTESTED_RELEASE)/final.v DESIGN_JSON=eco/contested/design.json" \
 	    equiv-contested equiv-confined; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "contested-own: $$target failed"; status=1; }; \

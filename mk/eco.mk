@@ -6,6 +6,8 @@
 ECO_DIR := $(BUILD)/eco
 ECO_PERIOD_PS := 941
 ECO_FINAL := $(ECO_DIR)/final
+# the production revision: the last round with the reset mend (mk/reset.mk)
+ECO_RELEASE := $(ECO_DIR)/reset
 ECO_VIEWS_DIR := $(ECO_DIR)/views
 ECO_FILES := final.odb final.def final.v final.gds final.spef scan_chains.txt
 
@@ -111,21 +113,30 @@ $(ECO_FINAL)/final.odb: $(ECO_DIR)/$(ECO_LAST_ROUND)/final.odb
 
 $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.odb
 
-# The feed points must come out as the base's, since M8 and M9 are frozen.
-$(ECO_FINAL)/bumps.toml: $(ECO_FINAL)/final.odb checks/bumps.py
-	python3 checks/bumps.py --def $(ECO_FINAL)/final.def --pitch 50 --pad 16 --output $@
+$(eval $(call reset_stage,eco_reset,$(ECO_FINAL),$(ECO_RELEASE),$(ECO_PERIOD_PS)))
 
-$(eval $(call revision_views,$(ECO_FINAL),$(ECO_VIEWS_DIR),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(ECO_RELEASE),$(ECO_VIEWS_DIR),$(ECO_PERIOD_PS)))
 
-eco: $(ECO_FINAL)/final.odb $(ECO_FINAL)/bumps.toml
+eco: $(ECO_RELEASE)/final.odb $(ECO_RELEASE)/bumps.toml $(RESET_SYNTH)
 eco-views: $(call views_of,$(ECO_VIEWS_DIR))
 
-# Instances that the rounds touched, against the base, over its instances less fill and taps
+# Instances that the rounds and the reset mend touched, against the netlist-freeze database, over
+# its instances less fill and taps, and those of the reset mend alone
 TOUCHED_CHECK = python3 checks/touched.py --limit 4.0
 TOUCHED_BAD := tests/cases/touched_bad
 
-check-touched: $(ECO_FINAL)/final.odb
-	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(ECO_FINAL)/final.def --list $(ECO_DIR)/touched.txt
+check-touched: $(ECO_RELEASE)/final.odb
+	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(ECO_RELEASE)/final.def --list $(ECO_DIR)/touched.txt
+	$(TOUCHED_CHECK) --base $(ECO_FINAL)/final.def --eco $(ECO_RELEASE)/final.def --list $(ECO_DIR)/touched_reset.txt
+
+# The routed netlist against the patched RTL
+.PHONY: equiv-eco
+equiv-eco: private NETLIST := $(ECO_RELEASE)/final.v
+equiv-eco: private EQUIV_DIR := $(BUILD)/equiv_eco
+equiv-eco: private SYNTH_RTL := $(RESET_RTL)
+equiv-eco: private SYNTH_DIR := $(RESET_SYNTH_DIR)
+equiv-eco: $(ECO_RELEASE)/final.odb $(RESET_SYNTH)
+	$(EQUIV_COMMAND)
 
 # The broken case must fail, and list exactly the edits that it was made with
 check-touched-selftest:
@@ -137,16 +148,16 @@ check-touched-selftest:
 	@echo "check-touched-selftest: the list names the planted edits"
 
 # Own checks on the production database: touched share, floorplan and scan targets, clock tree,
-# SLVT share, a shift through every chain, the four-state reset check on its netlist, and
-# equivalence of its netlist with the RTL
-eco-own:
+# SLVT share, a shift through every chain, the four-state reset check with the patched bench on
+# its netlist, and equivalence of its netlist with the patched RTL
+eco-own: eco
 	@status=0; \
 	for target in check-touched check-touched-selftest \
-	    "check-floorplan FLOORPLAN_DEF=$(ECO_FINAL)/final.def FLOORPLAN_CHAINS=$(ECO_FINAL)/scan_chains.txt" \
-	    "check-backend BACKEND_DIR=$(ECO_FINAL)" \
-	    "scan-shift NETLIST=$(ECO_FINAL)/final.v CHAINS=$(ECO_FINAL)/scan_chains.txt" \
-	    "xcheck-netlist XCHECK_NETLIST=$(ECO_FINAL)/final.v" \
-	    "equiv NETLIST=$(ECO_FINAL)/final.v EQUIV_DIR=$(BUILD)/equiv_eco"; do \
+	    "check-floorplan FLOORPLAN_DEF=$(ECO_RELEASE)/final.def FLOORPLAN_CHAINS=$(ECO_RELEASE)/scan_chains.txt" \
+	    "check-backend BACKEND_DIR=$(ECO_RELEASE)" \
+	    "scan-shift NETLIST=$(ECO_RELEASE)/final.v CHAINS=$(ECO_RELEASE)/scan_chains.txt" \
+	    "xcheck-netlist XCHECK_NETLIST=$(ECO_RELEASE)/final.v DESIGN_JSON=eco/reset/design.json" \
+	    equiv-eco; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "eco-own: $$target failed"; status=1; }; \
 	done; \

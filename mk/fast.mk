@@ -7,6 +7,8 @@
 FAST_DIR := $(BUILD)/fast
 FAST_PERIOD_PS := 889
 FAST_FINAL := $(FAST_DIR)/final
+# the speed grade: the last round with the reset mend (mk/reset.mk)
+FAST_RELEASE := $(FAST_DIR)/reset
 FAST_VIEWS_DIR := $(FAST_DIR)/views
 
 # Round 0 is the contested-flag database as routed, copied so that no later step can write to it.
@@ -51,36 +53,38 @@ $(FAST_FINAL)/final.odb: $(FAST_DIR)/$(FAST_LAST_ROUND)/final.odb
 
 $(FAST_FINAL)/final.gds: $(FAST_FINAL)/final.odb
 
-$(FAST_FINAL)/bumps.toml: $(FAST_FINAL)/final.odb checks/bumps.py
-	python3 checks/bumps.py --def $(FAST_FINAL)/final.def --pitch 50 --pad 16 --output $@
+$(FAST_RELEASE)/final.png: $(FAST_RELEASE)/final.odb flow/final_image.tcl
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(FAST_RELEASE) \
+	  IMAGE_DEF=$(FAST_RELEASE)/final.def IMAGE_FILE=$(abspath $@) IMAGE_PIXELS=800 \
+	  $(LAYOUT_VIEWER) flow/final_image.tcl > $(FAST_RELEASE)/logs/final_image.log 2>&1 \
+	  || { tail -n 20 $(FAST_RELEASE)/logs/final_image.log; exit 1; }
 
-$(FAST_FINAL)/final.png: $(FAST_FINAL)/final.odb flow/final_image.tcl
-	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(FAST_FINAL) \
-	  IMAGE_DEF=$(FAST_FINAL)/final.def IMAGE_FILE=$(abspath $@) IMAGE_PIXELS=800 \
-	  $(LAYOUT_VIEWER) flow/final_image.tcl > $(FAST_FINAL)/logs/final_image.log 2>&1 \
-	  || { tail -n 20 $(FAST_FINAL)/logs/final_image.log; exit 1; }
+$(eval $(call reset_stage,fast_reset,$(FAST_FINAL),$(FAST_RELEASE),$(FAST_PERIOD_PS)))
 
-$(eval $(call revision_views,$(FAST_FINAL),$(FAST_VIEWS_DIR),$(FAST_PERIOD_PS)))
+$(eval $(call revision_views,$(FAST_RELEASE),$(FAST_VIEWS_DIR),$(FAST_PERIOD_PS)))
 
-fast: $(FAST_FINAL)/final.odb $(FAST_FINAL)/bumps.toml $(CONTESTED_SYNTH)
+fast: $(FAST_RELEASE)/final.odb $(FAST_RELEASE)/bumps.toml $(CONTESTED_SYNTH)
 fast-views: $(call views_of,$(FAST_VIEWS_DIR))
 
-# Touched instances against the start (the contested-flag database), and against the base with
-# the earlier revisions' changes included
-check-touched-fast: $(FAST_FINAL)/final.odb
-	$(TOUCHED_CHECK) --base $(CONTESTED_LAYOUT)/final.def --eco $(FAST_FINAL)/final.def \
+# Touched instances against the start (the contested-flag database before the reset mend), those
+# of the reset mend alone, and against the netlist-freeze database with the earlier revisions'
+# changes included
+check-touched-fast: $(FAST_RELEASE)/final.odb
+	$(TOUCHED_CHECK) --base $(CONTESTED_LAYOUT)/final.def --eco $(FAST_RELEASE)/final.def \
 	  --list $(FAST_DIR)/touched.txt
+	$(TOUCHED_CHECK) --base $(FAST_FINAL)/final.def --eco $(FAST_RELEASE)/final.def \
+	  --list $(FAST_DIR)/touched_reset.txt
 
-check-touched-fast-base: $(FAST_FINAL)/final.odb
-	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(FAST_FINAL)/final.def \
+check-touched-fast-base: $(FAST_RELEASE)/final.odb
+	$(TOUCHED_CHECK) --base $(LAYOUT_DIR)/final.def --eco $(FAST_RELEASE)/final.def \
 	  --list $(FAST_DIR)/touched_base.txt
 
 # The routed netlist against the patched RTL
-equiv-fast: private NETLIST := $(FAST_FINAL)/final.v
+equiv-fast: private NETLIST := $(FAST_RELEASE)/final.v
 equiv-fast: private EQUIV_DIR := $(BUILD)/equiv_fast
 equiv-fast: private SYNTH_RTL := $(CONTESTED_RTL)
 equiv-fast: private SYNTH_DIR := $(CONTESTED_SYNTH_DIR)
-equiv-fast: $(FAST_FINAL)/final.odb $(CONTESTED_SYNTH)
+equiv-fast: $(FAST_RELEASE)/final.odb $(CONTESTED_SYNTH)
 	$(EQUIV_COMMAND)
 
 # Own checks on the speed grade: touched share against the start and the base, floorplan and
@@ -89,10 +93,10 @@ equiv-fast: $(FAST_FINAL)/final.odb $(CONTESTED_SYNTH)
 fast-own: fast
 	@status=0; \
 	for target in check-touched-fast check-touched-fast-base \
-	    "check-floorplan FLOORPLAN_DEF=$(FAST_FINAL)/final.def FLOORPLAN_CHAINS=$(FAST_FINAL)/scan_chains.txt" \
-	    "check-backend BACKEND_DIR=$(FAST_FINAL)" \
-	    "scan-shift NETLIST=$(FAST_FINAL)/final.v CHAINS=$(FAST_FINAL)/scan_chains.txt" \
-	    "xcheck-netlist XCHECK_NETLIST=$(FAST_FINAL)/final.v DESIGN_JSON=eco/fast/design.json" \
+	    "check-floorplan FLOORPLAN_DEF=$(FAST_RELEASE)/final.def FLOORPLAN_CHAINS=$(FAST_RELEASE)/scan_chains.txt" \
+	    "check-backend BACKEND_DIR=$(FAST_RELEASE)" \
+	    "scan-shift NETLIST=$(FAST_RELEASE)/final.v CHAINS=$(FAST_RELEASE)/scan_chains.txt" \
+	    "xcheck-netlist XCHECK_NETLIST=$(FAST_RELEASE)/final.v DESIGN_JSON=eco/fast/design.json" \
 	    equiv-fast; do \
 	  echo "== $$target"; \
 	  $(MAKE) --no-print-directory $$target || { echo "fast-own: $$target failed"; status=1; }; \

@@ -93,22 +93,22 @@ endef
 
 # The revisions' folders are named in mk/eco.mk and later files, so the GDS is named when the
 # recipe runs.
-$(eval $(call drc_every_window,,$(TOP),drc_base,$$(BASE_FINAL)/final.gds))
-$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_FINAL)/final.gds))
-$(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_LAYOUT)/final.gds))
-$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_FINAL)/final.gds))
+$(eval $(call drc_every_window,,$(TOP),drc_base,$$(BASE_RELEASE)/final.gds))
+$(eval $(call drc_every_window,-eco,$(TOP)_eco,drc_eco,$$(ECO_RELEASE)/final.gds))
+$(eval $(call drc_every_window,-contested,$(TOP)_contested,drc_contested,$$(CONTESTED_RELEASE)/final.gds))
+$(eval $(call drc_every_window,-fast,$(TOP)_fast,drc_fast,$$(FAST_RELEASE)/final.gds))
 
 DRC_UNDRAWN_BAD := tests/cases/drc_undrawn_bad
 DRC_UNDRAWN_STALE := tests/cases/drc_undrawn_stale
 
 .PHONY: drc-undrawn-selftest
 
-# The broken case is planted in the base stepping's GDS, whose draws stand with every release. The
+# The broken case is planted in the base revision's GDS, whose draws stand with every release. The
 # stale case names draws of another GDS, a failed draw and a missing one, none of which may count.
 drc-undrawn-selftest:
 	@mkdir -p $(BUILD)/selftest
-	python3 $(DRC_UNDRAWN_BAD)/plant.py $(BASE_FINAL)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
+	python3 $(DRC_UNDRAWN_BAD)/plant.py $(BASE_RELEASE)/final.gds $(BUILD)/selftest/drc_undrawn_bad.gds
 	$(call expect_faults,$(DRC_UNDRAWN_BAD),$(DRC_UNDRAWN) --gds $(BUILD)/selftest/drc_undrawn_bad.gds \
-	  --def $(BASE_FINAL)/final.def --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
-	$(call expect_faults,$(DRC_UNDRAWN_STALE),$(DRC_UNDRAWN) --gds $(BASE_FINAL)/final.gds \
+	  --def $(BASE_RELEASE)/final.def --out $(BUILD)/selftest/drc_undrawn_bad $(DRC_RUNS))
+	$(call expect_faults,$(DRC_UNDRAWN_STALE),$(DRC_UNDRAWN) --gds $(BASE_RELEASE)/final.gds \
 	  --out $(BUILD)/selftest/drc_undrawn_stale $(addprefix $(DRC_UNDRAWN_STALE)/,drc_other drc_failed drc_missing))

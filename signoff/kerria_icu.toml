@@ -1,24 +1,27 @@
 # Kerria-ICU base revision (1.02 GHz), flat level kerria_icu: the base stepping, made from the
-# routed netlist-freeze database by a timing ECO round under the SRAM corner model
+# routed netlist-freeze database by timing ECO rounds under the SRAM corner model, with the reset
+# mend's functional ECO
 include = ["signoff/kerria_icu.limits.toml", "signoff/kerria_icu.power.toml", "signoff/kerria_icu.shared.toml"]
-design = "design.json"
+design = "eco/reset/design.json"
 patience = 3
 
 # clk and s_axi_aclk come from one source, s_axi_aclk at half rate with rising edges aligned
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The stepping by default; a round's own database, or the netlist-freeze database, can be judged
+# The revision by default; a round's own database, or the netlist-freeze database, can be judged
 # with -D layout=FOLDER.
 [vars]
-layout = "build/base/final"
+layout = "build/base/reset"
 netlist_freeze = "build/layout"
 
 [files]
-synth = "build/synth/kerria_icu.v"
+synth = "build/reset/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The netlist-freeze database is the start, and what netlist freeze fixed must not move.
+# The netlist-freeze database is the start, and what netlist freeze fixed must not move. The reset
+# mend changes the function, so logic is not kept, and equivalence with the patched RTL stands
+# for it.
 [frozen]
 start = "$netlist_freeze/final.def"
 keep = [
@@ -26,11 +29,18 @@ keep = [
     "pins",       # pin shapes are frozen with the floorplan
     "pin_order",  # the link layer and the sorter abut in that order
     "outline",    # die and core are fixed at RTL freeze and never grown
-    "logic",      # rounds may resize, buffer and swap, never change the function
     "placement",  # no cell of the start moves or goes, so the SRAMs stay where they were frozen
 ]
 layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
-reason = "netlist freeze: RTL, function, floorplan, macros, pins and power grid stay as at netlist freeze"
+# the reset mend: the clk synchronizers go, with the inverters, tie cells and hold buffers that
+# fed only them
+except = [
+    "u_core_reset_sync.*", "u_core_axi_reset_sync.*", "_071022_", "_071760_",
+    "hold8509", "hold8510", "hold8511", "hold8512", "hold8513", "hold8736",
+    "hold8737", "hold8738", "hold8739", "hold8740", "hold8853", "hold8854",
+    "hold8855", "hold8856", "hold8857", "hold10636", "hold12712",
+]
+reason = "netlist freeze: RTL, floorplan, macros, pins and power grid stay as at netlist freeze; the function changes by the reset mend alone (eco/reset)"
 
 # The kit's usual corners
 [[corner]]

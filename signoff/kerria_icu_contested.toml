@@ -1,4 +1,5 @@
-# Kerria-ICU contested-flag revision (1.0625 GHz): a functional ECO on the routed production database
+# Kerria-ICU contested-flag revision (1.0625 GHz): the flag's functional ECO on the routed production
+# database before the reset mend, then the reset mend's
 include = ["signoff/kerria_icu.limits.toml", "signoff/kerria_icu.power.toml", "signoff/kerria_icu.shared.toml"]
 design = "eco/contested/design.json"
 patience = 3
@@ -7,7 +8,7 @@ patience = 3
 related_clocks = [["clk", "s_axi_aclk"]]
 
 [vars]
-layout = "build/contested/layout"
+layout = "build/contested/reset"
 production = "build/eco/final"
 
 # The patched RTL synthesized is the reference of the equivalence check.
@@ -16,7 +17,8 @@ synth = "build/contested/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The production database is the start. The function changes by design, so logic is not kept.
+# The production database before the reset mend is the start. The function changes by design,
+# so logic is not kept.
 [frozen]
 start = "$production/final.def"
 keep = [
@@ -26,7 +28,7 @@ keep = [
     "outline",    # die and core are fixed at RTL freeze and never grown
 ]
 layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
-reason = "netlist freeze holds but for the contested flag: ports, pins, outline and power grid stay as in production"
+reason = "netlist freeze holds but for the contested flag and the reset mend: ports, pins, outline and power grid stay as in production"
 
 [[corner]]
 name = "SS"
@@ -68,8 +70,8 @@ built = "$layout/bumps.toml"
 figure = "period_ns"
 max = 0.941
 
-# Touched instances, against the production database, over the base's 65,490 instances less
-# fill and taps. A cell both resized and moved counts twice here.
+# Touched instances of both ECOs, against the production database before the reset mend, over the
+# netlist-freeze database's 65,490 instances less fill and taps. A cell both resized and moved counts twice here.
 [[goal]]
 figure = "touched_pct"
 value = "100.0 * (cells_added + cells_removed + cells_resized + cells_moved) / 65490"

@@ -1,4 +1,5 @@
-# Kerria-ICU production revision (1.0625 GHz), made from the routed base database by timing ECO rounds
+# Kerria-ICU production revision (1.0625 GHz), made from the routed netlist-freeze database by timing
+# ECO rounds, with the reset mend's functional ECO
 include = ["signoff/kerria_icu.limits.toml", "signoff/kerria_icu.power.toml", "signoff/kerria_icu.shared.toml"]
 design = "eco/design.json"
 patience = 3
@@ -6,17 +7,19 @@ patience = 3
 # clk and s_axi_aclk come from one source, s_axi_aclk at half rate with rising edges aligned
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The last ECO round by default; a round's own database can be judged with -D layout=FOLDER.
+# The revision by default; a round's own database can be judged with -D layout=FOLDER.
 [vars]
-layout = "build/eco/final"
+layout = "build/eco/reset"
 base = "build/layout"
 
 [files]
-synth = "build/synth/kerria_icu.v"
+synth = "build/reset/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The base database is the start, and what netlist freeze fixed must not move.
+# The netlist-freeze database is the start, and what netlist freeze fixed must not move. The reset
+# mend changes the function, so logic is not kept, and equivalence with the patched RTL stands
+# for it.
 [frozen]
 start = "$base/final.def"
 keep = [
@@ -24,10 +27,9 @@ keep = [
     "pins",       # pin shapes are frozen with the floorplan
     "pin_order",  # the link layer and the sorter abut in that order
     "outline",    # die and core are fixed at RTL freeze and never grown
-    "logic",      # rounds may resize, buffer and swap, never change the function
 ]
 layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
-reason = "netlist freeze: RTL, function, floorplan, macros, pins and power grid stay as signed off in the base revision"
+reason = "netlist freeze: RTL, floorplan, macros, pins and power grid stay as at netlist freeze; the function changes by the reset mend alone (eco/reset)"
 
 [[corner]]
 name = "SS"

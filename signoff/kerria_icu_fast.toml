@@ -1,4 +1,5 @@
-# Kerria-ICU speed grade at 1.125 GHz: timing ECO rounds on a copy of the routed contested-flag database
+# Kerria-ICU speed grade at 1.125 GHz: timing ECO rounds on a copy of the routed contested-flag
+# database before the reset mend, then the reset mend's functional ECO
 include = ["signoff/kerria_icu.limits.toml", "signoff/kerria_icu.power.toml", "signoff/kerria_icu.shared.toml"]
 design = "eco/fast/design.json"
 patience = 3
@@ -6,9 +7,9 @@ patience = 3
 # clk and s_axi_aclk come from one source, s_axi_aclk at half rate with rising edges aligned
 related_clocks = [["clk", "s_axi_aclk"]]
 
-# The last round by default; a round's own database, or the start, can be judged with -D layout=FOLDER.
+# The revision by default; a round's own database, or the start, can be judged with -D layout=FOLDER.
 [vars]
-layout = "build/fast/final"
+layout = "build/fast/reset"
 contested = "build/contested/layout"
 
 # The patched RTL synthesized is the reference of the equivalence check, as for the start.
@@ -17,7 +18,9 @@ synth = "build/contested/synth/kerria_icu.v"
 def = "$layout/final.def"
 gds = "$layout/final.gds"
 
-# The contested-flag database is the start, and what netlist freeze fixed must not move.
+# The contested-flag database before the reset mend is the start, and what netlist freeze fixed
+# must not move. The reset mend changes the function, so logic is not kept, and equivalence with
+# the patched RTL stands for it.
 [frozen]
 start = "$contested/final.def"
 keep = [
@@ -25,10 +28,9 @@ keep = [
     "pins",       # pin shapes are frozen with the floorplan
     "pin_order",  # the link layer and the sorter abut in that order
     "outline",    # die and core are fixed at RTL freeze and never grown
-    "logic",      # rounds may resize, buffer and swap, never change the function
 ]
 layers = ["M8", "M9"]  # the supply mesh, frozen with the power grid and the feed plan
-reason = "netlist freeze: patched RTL, function, floorplan, macros, pins and power grid stay as in the contested-flag revision"
+reason = "netlist freeze: patched RTL, floorplan, macros, pins and power grid stay as in the contested-flag revision; the function changes by the reset mend alone (eco/reset)"
 
 [[corner]]
 name = "SS"
@@ -71,7 +73,8 @@ built = "$layout/bumps.toml"
 figure = "period_ns"
 max = 0.889
 
-# Touched instances against the contested-flag database, over its 65,919 instances less fill
+# Touched instances of the rounds and the reset mend against the contested-flag database before
+# the mend, over its 65,919 instances less fill
 # and taps (65,909 cells and 10 SRAMs). A cell both resized and moved counts twice here, and a
 # clock buffer that was only re-tapped is not counted here (checks/touched.py counts it).
 [[goal]]
