@@ -105,14 +105,18 @@ the bench run or flow step that covers it. Bench runs are runs of
        (136 um at 6 lanes), derived from LANES, with a fit check.
      - the floorplan script's fit check and the flow's floorplan check
    * - S1
-     - Resets asserted asynchronously feed synchronous logic in a domain
-       whose clock keeps running, so a release near a clock edge lets some
-       flops leave reset a cycle before others.
+     - A reset that reaches synchronous logic unsynchronized, at its
+       assertion as at its release, lets some flops of a domain take it a
+       clock edge before others: an accepted AXI access answered twice or not
+       at all, or a frame with some fields cleared. A synchronizer in each
+       domain lets the AXI side see a core reset late, or a short pulse not at
+       all, and answer a cut access OKAY.
      - serious
-     - Each reset is synchronized in each domain that uses it (four
-       synchronizers), and a domain uses only its own copies.
-     - xcheck, reset_core, reset_axi, and sign-off's crossings check
-       (run r05)
+     - Each reset pin is sampled once, by a two-flop synchronizer without
+       asynchronous clear on ``s_axi_aclk``, and the ``clk`` domain takes its
+       output over a timed path. A pulse acts in both domains or in neither.
+     - reset_core, reset_axi (falls and pulses at several phases), xcheck,
+       and sign-off's crossings check (run r24)
    * - S2
      - With all AXI inputs registered, BVALID cannot fall in the cycle after
        BREADY is seen, so a master holding BREADY high gets a second

@@ -23,8 +23,8 @@ port                                               dir width    clock          b
 ================================================== === ======== ============== ========= ========================================================================
 ``clk``                                            in  1                                 core clock, 0.980 ns (base) or 0.941 ns (production and contested-flag revisions)
 ``s_axi_aclk``                                     in  1                                 AXI clock, half of ``clk``, rising edges aligned
-``rst_n``                                          in  1        ``clk``        50%       core reset, active low, asserted asynchronously
-``s_axi_aresetn``                                  in  1        ``s_axi_aclk`` 50%       AXI reset, active low, asserted asynchronously
+``rst_n``                                          in  1        ``clk``        50%       core reset, active low, asynchronous
+``s_axi_aresetn``                                  in  1        ``s_axi_aclk`` 50%       AXI reset, active low, asynchronous
 ``seg_valid``                                      in  1        ``clk``        40%       frame strobe for both input buses
 ``seg_sector``                                     in  5        ``clk``        40%       sector number, carried to ``out_sector`` unchanged
 ``seg_data``                                       in  768      ``clk``        40%       segment *k* in ``[32k+31:32k]``
@@ -54,12 +54,13 @@ Frame interface
 ===============
 
 The frame inputs are sampled at each rising ``clk`` edge. A frame is accepted
-at an edge where ``seg_valid`` is 1, the core has been out of reset for two
-edges and load mode is off. ``seg_sector``, ``seg_data`` and ``cand_data`` are
-only looked at together with ``seg_valid``. A frame present at the pins in
-cycle *n* is at the outputs in cycle *n* + 10, with ``out_valid`` high for
-that one cycle. There is no back-pressure, and a frame can arrive in each
-cycle. In the example below frames A, B and C arrive in cycles 0, 1 and 3.
+at an edge where ``seg_valid`` is 1, the core is out of reset (see "Where
+requests meet") and load mode is off. ``seg_sector``, ``seg_data`` and
+``cand_data`` are only looked at together with ``seg_valid``. A frame present
+at the pins in cycle *n* is at the outputs in cycle *n* + 10, with
+``out_valid`` high for that one cycle. There is no back-pressure, and a frame
+can arrive in each cycle. In the example below frames A, B and C arrive in
+cycles 0, 1 and 3.
 
 ============= ===== ===== = ===== = ====== ===== ===== == ===== ==
 cycle         0     1     2 3     4 5 to 9 10    11    12 13    14
@@ -305,12 +306,13 @@ Where requests meet
    * - ``rst_n`` alone, counters, CTRL, LOAD_READY
      - Cleared to 0, so load mode ends.
    * - ``rst_n`` alone, frames in flight
-     - Lost. ``out_valid`` and ``out_*`` are 0 from the first ``clk`` edge after
-       ``rst_n`` falls until the first frame accepted after the reset comes
-       out.
+     - Lost. ``out_valid`` and ``out_*`` are 0 from the ``clk`` edge after
+       the second ``s_axi_aclk`` edge after ``rst_n`` falls until the first
+       frame accepted after the reset comes out.
    * - ``rst_n`` alone, accepted AXI accesses
      - Each access accepted and not yet answered is answered once with SLVERR
-       (read data 0), without waiting for the reset to end. A table write may
+       (read data 0). The answer rises at the third ``s_axi_aclk`` edge after
+       ``rst_n`` falls, without waiting for the reset to end. A table write may
        or may not have taken effect. A write counts as accepted once both AW
        and W are taken, so a write of which only one half was taken before the
        reset has its other half taken after the reset and is then served
@@ -319,28 +321,34 @@ Where requests meet
      - A response already presented (``BVALID`` or ``RVALID`` high) stays and
        completes normally.
    * - ``rst_n`` alone, readies
-     - Low while the AXI domain sees the core reset. The readies are
-       registered, so a handshake can still complete at the first
-       ``s_axi_aclk`` edge after ``rst_n`` falls. That access is answered once
-       with SLVERR and has no effect. A write of which only AW or only W is
-       taken at such an edge is not yet accepted. Its other half is taken
-       after the reset, and it is then served normally.
+     - Low from the third ``s_axi_aclk`` edge after ``rst_n`` falls until the
+       reset ends. The readies are registered, so a handshake can still
+       complete at the first three edges. Such an access is answered once with
+       SLVERR. A write of which only AW or only W is taken at such an
+       edge is not yet accepted. Its other half is taken after the reset, and
+       it is then served normally.
    * - ``s_axi_aresetn`` alone, tables, counters, CTRL, LOAD_READY, frames
      - Untouched. A command being executed in the core is either completed
        (in every table copy) or not done at all, and its response is lost.
    * - ``s_axi_aresetn`` alone, accepted accesses and presented responses
-     - Dropped. ``BVALID`` and ``RVALID`` are low from the first
-       ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls, and the readies stay
-       low during the reset.
+     - Dropped. ``BVALID``, ``RVALID`` and the readies are low from the third
+       ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls until the reset
+       ends.
    * - frames during and after ``rst_n``
-     - Ignored while ``rst_n`` is low and at the first and second rising
-       ``clk`` edges after it rises (not dropped, not counted). Accepted from
-       the third edge on.
+     - Frames up to the second ``s_axi_aclk`` edge after ``rst_n`` falls are
+       accepted and lost with the frames in flight. From the next ``clk``
+       edge they are ignored (not dropped, not counted), until the ``clk``
+       edge after the second ``s_axi_aclk`` edge after ``rst_n`` rises, from
+       which they are accepted.
    * - AXI access after a reset ends
      - The readies rise at the third rising ``s_axi_aclk`` edge after the later
        of ``rst_n`` and ``s_axi_aresetn`` rises, and not before. A VALID held
        from the first cycle after the reset is accepted at the fourth edge and
        served normally.
 
-The edge counts after a reset are exact when the reset rises within its input
-budget. A reset released asynchronously may add one edge.
+Reset edges are counted from the fall or the rise of the pin. Both pins are
+sampled on ``s_axi_aclk``, and a low pulse acts in both domains if an
+``s_axi_aclk`` edge samples it and in neither otherwise. The counts are exact
+when the pin changes within its input budget. A change within the
+synchronizer's setup and hold window of an ``s_axi_aclk`` edge may add one
+``s_axi_aclk`` edge.

@@ -334,27 +334,35 @@ two clock pins within 20 ps of each other, and the constraints add 20 ps to
 the setup and hold uncertainty between ``clk`` and ``s_axi_aclk`` in both
 directions.
 
-Both resets are active low and asserted asynchronously. Four two-flop
-synchronizers release them synchronously:
+Both resets are active low and may fall or rise at any moment. Each pin is
+sampled by one two-flop synchronizer on ``s_axi_aclk``, without an
+asynchronous clear, so that every flop behind it sees the reset change at the
+same edge. The ``clk`` domain takes the same outputs over timed paths:
 
-================= ============== ================== =================================================================
-reset pin         clock          output             used by
-================= ============== ================== =================================================================
-``rst_n``         ``clk``        ``core_reset``     datapath, registers, core ends of the toggle pairs
-``s_axi_aresetn`` ``clk``        ``core_axi_reset`` core ends of the toggle pairs
-``s_axi_aresetn`` ``s_axi_aclk`` ``axi_reset``      AXI slave
-``rst_n``         ``s_axi_aclk`` ``axi_core_reset`` AXI slave (readies, SLVERR answers), AXI ends of the toggle pairs
-================= ============== ================== =================================================================
+================= ================== ================== =================================================================
+reset pin         ``s_axi_aclk``     ``clk``            used by
+================= ================== ================== =================================================================
+``rst_n``         ``axi_core_reset`` ``core_reset``     datapath, registers, AXI slave (readies, SLVERR answers), both ends of the toggle pairs
+``s_axi_aresetn`` ``axi_reset``      ``core_axi_reset`` AXI slave, both ends of the toggle pairs
+================= ================== ================== =================================================================
 
-Each domain uses only its own synchronized copy of each reset, never the other
-domain's. Both ends of every toggle pair are held at 0 while either reset, as
-seen in that end's domain, is active, so a reset of one domain alone can
-neither replay nor invent a command (design review R2). ``test_mode`` = 1
-bypasses the synchronizers (the output follows the pin). Logic behind them
-uses synchronous reset, because ASAP7 scan flops have none, and only control
-state is reset: valid bits, counters, state machines and AXI handshakes. What
-each reset alone does at the ports is specified in the interface
-specification.
+A synchronizer output rises at the second ``s_axi_aclk`` edge that samples
+its pin low. The ``clk`` logic acts at the next ``clk`` edge, which lies
+between two ``s_axi_aclk`` edges, and the AXI logic one ``clk`` cycle later at
+the next ``s_axi_aclk`` edge. No ``s_axi_aclk`` edge lies between the two, so
+the AXI side never takes the core's reset of the acknowledge toggle for an
+answer. Both ends of every toggle pair are held at 0 while either reset is
+active, so a reset of one domain alone can neither replay nor invent a
+command (design review R2). Release works the same way, the ``clk`` logic
+first. A low pulse acts in both domains if an ``s_axi_aclk`` edge samples it,
+and in neither otherwise. One longer than an ``s_axi_aclk`` period plus the
+synchronizer's setup and hold time is sure to act.
+
+``test_mode`` = 1 bypasses the synchronizers (the output follows the pin).
+Logic behind them uses synchronous reset, because ASAP7 scan flops have none,
+and only control state is reset: valid bits, counters, state machines and AXI
+handshakes. What each reset alone does at the ports is specified in the
+interface specification.
 
 Modes and scan
 ==============
@@ -367,7 +375,7 @@ inverts at every flop. Scan flops are swapped in after the floorplan and
 stitched by location after global placement into 16 chains, 15 on ``clk`` and
 one on ``s_axi_aclk``, between ``scan_in`` and ``scan_out``. In the RTL
 ``scan_in`` is unconnected and ``scan_out`` is tied low. At 5 lanes the
-``clk`` chains hold about 720 flops each. The four reset synchronizers (eight
+``clk`` chains hold about 720 flops each. The two reset synchronizers (four
 flops) stay unscanned.
 
 The clock gates are ICGx1 cells with SE on ``scan_en``, so gated flops

@@ -39,7 +39,7 @@ reason = "every register and table half is a 32-bit word, so the byte offset in 
 scheme = "reset"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through a two-flop synchronizer in every domain that uses them"
+reason = "both resets may fall and rise at any moment, and each is sampled, for assertion and release alike, by one two-flop synchronizer without asynchronous clear on s_axi_aclk, whose output the clk domain takes over timed paths"
 
 [[crossing]]
 scheme = "other"
