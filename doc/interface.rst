@@ -348,7 +348,10 @@ Where requests meet
 
 Reset edges are counted from the fall or the rise of the pin. Both pins are
 sampled on ``s_axi_aclk``, and a low pulse acts in both domains if an
-``s_axi_aclk`` edge samples it and in neither otherwise. The counts are exact
-when the pin changes within its input budget. A change within the
-synchronizer's setup and hold window of an ``s_axi_aclk`` edge may add one
-``s_axi_aclk`` edge.
+``s_axi_aclk`` edge samples it and in neither otherwise. ``s_axi_aresetn``
+must be sampled low at two edges at least. After a pulse that only one edge
+samples, the readies are still high at the second edge after the rise, so an
+access that a master starts at the first edge after the rise can be taken
+there and dropped without a response. The counts are exact when the pin
+changes within its input budget. A change within the synchronizer's setup and
+hold window of an ``s_axi_aclk`` edge may add one ``s_axi_aclk`` edge.
