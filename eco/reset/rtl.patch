@@ -1,3 +1,17 @@
+--- a/rtl/icu_axi_slave.sv
++++ b/rtl/icu_axi_slave.sv
+@@ -218,8 +218,9 @@
+         read_address <= s_axi_araddr[15:2];
+     end
+ 
+-    // Toggle protocol
+-    a_single_command : assert property (@(posedge s_axi_aclk) disable iff (axi_reset)
++    // Toggle protocol. The synchronizer's flops power up unknown, so the check waits until the
++    // reset is known.
++    a_single_command : assert property (@(posedge s_axi_aclk) disable iff (axi_reset !== 1'b0)
+         !(write_sent && read_sent));
+ 
+ endmodule
 --- a/rtl/icu_reset_sync.sv
 +++ b/rtl/icu_reset_sync.sv
 @@ -1,4 +1,7 @@
