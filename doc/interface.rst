@@ -321,19 +321,19 @@ Where requests meet
      - A response already presented (``BVALID`` or ``RVALID`` high) stays and
        completes normally.
    * - ``rst_n`` alone, readies
-     - Low from the third ``s_axi_aclk`` edge after ``rst_n`` falls until the
-       reset ends. The readies are registered, so a handshake can still
-       complete at the first three edges. Such an access is answered once with
-       SLVERR. A write of which only AW or only W is taken at such an
+     - The readies are registered. They fall at the third ``s_axi_aclk`` edge
+       after ``rst_n`` falls and stay low until the reset ends, so a handshake
+       can still complete at the first three edges. Such an access is answered
+       once with SLVERR. A write of which only AW or only W is taken at such an
        edge is not yet accepted. Its other half is taken after the reset, and
        it is then served normally.
    * - ``s_axi_aresetn`` alone, tables, counters, CTRL, LOAD_READY, frames
      - Untouched. A command being executed in the core is either completed
        (in every table copy) or not done at all, and its response is lost.
    * - ``s_axi_aresetn`` alone, accepted accesses and presented responses
-     - Dropped. ``BVALID``, ``RVALID`` and the readies are low from the third
-       ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls until the reset
-       ends.
+     - Dropped. ``BVALID``, ``RVALID`` and the readies fall at the third
+       ``s_axi_aclk`` edge after ``s_axi_aresetn`` falls and stay low until
+       the reset ends.
    * - frames during and after ``rst_n``
      - Frames up to the second ``s_axi_aclk`` edge after ``rst_n`` falls are
        accepted and lost with the frames in flight. From the next ``clk``

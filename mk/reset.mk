@@ -57,3 +57,14 @@ $(3)/final.gds: $(3)/final.odb
 $(3)/bumps.toml: $(3)/final.odb checks/bumps.py
 	python3 checks/bumps.py --def $(3)/final.def --pitch 50 --pad 16 --output $$@
 endef
+
+# Cells and nets that the mend changed in each revision, from its DEFs before and after the stage
+.PHONY: reset-changes
+reset-changes:
+	@status=0; \
+	for pair in "$(BASE_FINAL) $(BASE_RELEASE)" "$(ECO_FINAL) $(ECO_RELEASE)" \
+	    "$(CONTESTED_LAYOUT) $(CONTESTED_RELEASE)" "$(FAST_FINAL) $(FAST_RELEASE)"; do \
+	  set -- $$pair; echo "== $$2"; \
+	  python3 checks/net_changes.py --before $$1/final.def --after $$2/final.def || status=1; \
+	done; \
+	exit $$status
