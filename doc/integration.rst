@@ -17,8 +17,12 @@ that sets bit 27 of each combined candidate. The speed grade runs at
 is the contested-flag revision with threshold swaps from timing ECO rounds,
 so its function, ports and bit 27 are the contested-flag revision's. A frame
 still takes 10 cycles, 8.89 ns instead of 9.41 ns. The floorplan, pins,
-macros and power grid of all four are those of the netlist-freeze database. The sign-off status of each
-is kept in the README, and the touched instances of each ECO in runs/.
+macros and power grid of all four are those of the netlist-freeze database.
+Every revision ends with the reset mend, a functional ECO on its routed
+database that samples each reset pin once, on ``s_axi_aclk`` (run r24), so
+the resets behave as the interface specification gives them in all four. The
+sign-off status of each is kept in the README, and the touched instances of
+each ECO in runs/.
 
 The sorter sees bit 27 (``contested``) of each combined candidate as follows:
 
@@ -64,9 +68,9 @@ and a chip's flat timing must read the same model after the block's
 constraints, once per corner: without it the SRAM's access at SS is 240 ps
 where the block was closed against 343 ps. SRAM-bound timing stays an
 estimate until a characterized view exists. The base revision's database is
-the netlist-freeze database after one ECO round under the model (run r20):
+the netlist-freeze database after two ECO rounds under the model (run r20):
 the clock buffers of the five window SRAMs re-tapped higher up the tree, 6
-cells swapped from LVT to their SLVT twins and 852 delay buffers, with the
+cells swapped from LVT to their SLVT twins and 902 delay buffers, with the
 wires of the nets that these changed. Its pins, outline and supply mesh are
 those of the netlist-freeze database, and its LEF differs only in routing
 obstructions. Its Liberty models and SDC are written at 0.980 ns. The
@@ -93,10 +97,13 @@ contested-flag revision's, and its netlist differs in cell names, the
 buffers and the two clock nets. Its Liberty models and SDC are written at
 0.889 ns.
 
-In release 1.4 the base revision is a new stepping, and production,
-contested-flag and the speed grade are those of release 1.3, byte for byte.
-Views of the base from releases 1.2 and 1.3, which were the netlist-freeze
-database itself, must not be mixed with those of release 1.4. Under the SRAM
+The reset mend then removes the two ``clk`` synchronizers from each of these
+databases, with the tie cells, inverters and hold buffers that fed only them
+(25 cells), and rewires 10 nets. Every other cell and net stays as it was, so
+each LEF differs from its revision's before the mend only in routing
+obstructions, and the pins, outline, scan chains and supply mesh are
+unchanged. The netlists, GDS and timing views of release 1.4 and earlier
+lack the mend and must not be mixed with the mended ones. Under the SRAM
 corner model the netlist-freeze database misses setup at SS by 13.9 ps at
 0.980 ns (seven window-SRAM reads, run r14), which the new stepping closes.
 The README keeps the status of each revision.
