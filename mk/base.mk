@@ -52,7 +52,7 @@ $(BASE_FINAL)/final.gds: $(BASE_FINAL)/final.odb
 $(eval $(call reset_stage,base_reset,$(BASE_FINAL),$(BASE_RELEASE),$(BASE_PERIOD_PS)))
 
 # The base revision's hand-off views (make views)
-$(eval $(call revision_views,$(BASE_RELEASE),$(VIEWS_DIR),$(BASE_PERIOD_PS)))
+$(eval $(call revision_views,$(BASE_RELEASE),$(VIEWS_DIR),$(BASE_PERIOD_PS),$(RESET_SDC),$(RESET_SDC_SET)))
 
 base: $(BASE_RELEASE)/final.odb $(BASE_RELEASE)/bumps.toml $(RESET_SYNTH)
 

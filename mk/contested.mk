@@ -63,7 +63,7 @@ $(CONTESTED_LAYOUT)/final.gds: $(CONTESTED_LAYOUT)/final.odb
 
 $(eval $(call reset_stage,contested_reset,$(CONTESTED_LAYOUT),$(CONTESTED_RELEASE),$(ECO_PERIOD_PS)))
 
-$(eval $(call revision_views,$(CONTESTED_RELEASE),$(CONTESTED_VIEWS_DIR),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(CONTESTED_RELEASE),$(CONTESTED_VIEWS_DIR),$(ECO_PERIOD_PS),$(RESET_SDC),$(RESET_SDC_SET)))
 
 contested: $(CONTESTED_RELEASE)/final.odb $(CONTESTED_RELEASE)/bumps.toml $(CONTESTED_SYNTH) $(RESET_SYNTH)
 contested-views: $(call views_of,$(CONTESTED_VIEWS_DIR))

@@ -115,7 +115,7 @@ $(ECO_FINAL)/final.gds: $(ECO_FINAL)/final.odb
 
 $(eval $(call reset_stage,eco_reset,$(ECO_FINAL),$(ECO_RELEASE),$(ECO_PERIOD_PS)))
 
-$(eval $(call revision_views,$(ECO_RELEASE),$(ECO_VIEWS_DIR),$(ECO_PERIOD_PS)))
+$(eval $(call revision_views,$(ECO_RELEASE),$(ECO_VIEWS_DIR),$(ECO_PERIOD_PS),$(RESET_SDC),$(RESET_SDC_SET)))
 
 eco: $(ECO_RELEASE)/final.odb $(ECO_RELEASE)/bumps.toml $(RESET_SYNTH)
 eco-views: $(call views_of,$(ECO_VIEWS_DIR))

@@ -61,7 +61,7 @@ $(FAST_RELEASE)/final.png: $(FAST_RELEASE)/final.odb flow/final_image.tcl
 
 $(eval $(call reset_stage,fast_reset,$(FAST_FINAL),$(FAST_RELEASE),$(FAST_PERIOD_PS)))
 
-$(eval $(call revision_views,$(FAST_RELEASE),$(FAST_VIEWS_DIR),$(FAST_PERIOD_PS)))
+$(eval $(call revision_views,$(FAST_RELEASE),$(FAST_VIEWS_DIR),$(FAST_PERIOD_PS),$(RESET_SDC),$(RESET_SDC_SET)))
 
 fast: $(FAST_RELEASE)/final.odb $(FAST_RELEASE)/bumps.toml $(CONTESTED_SYNTH)
 fast-views: $(call views_of,$(FAST_VIEWS_DIR))

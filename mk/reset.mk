@@ -7,6 +7,9 @@
 .PHONY: reset-source
 
 RESET_PATCHES := eco/reset/rtl.patch eco/reset/tb.patch
+# Constraints after the mend, for sign-off and the views: s_axi_aresetn no longer reaches clk
+RESET_SDC := constraints/$(TOP)_reset.sdc
+RESET_SDC_SET := $(RESET_SDC) constraints/axi_ports_reset.sdc
 RESET_DIR := $(BUILD)/reset
 RESET_SOURCE := $(RESET_DIR)/source
 RESET_RTL := $(addprefix $(RESET_SOURCE)/,$(SYNTH_RTL))

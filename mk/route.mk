@@ -57,31 +57,31 @@ VIEWS_CORNERS := ss tt ff
 views_of = $(foreach name,$(TOP).gds $(TOP).lef $(TOP).v $(TOP)_func.sdc $(TOP)_shift.sdc $(TOP)_sram_model.sdc \
 	$(foreach corner,$(VIEWS_CORNERS),$(TOP)_$(corner).lib $(TOP)_$(corner).spef),$(1)/$(name))
 
-# $(call view_session,VIEW,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS): a mode or a corner
+# $(call view_session,VIEW,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS,SDC): a mode or a corner
 define view_session
 	@mkdir -p $(3) $(2)/logs
-	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(2) THREADS=$(THREADS) SDC_FILE=$(LAYOUT_SDC) \
+	PLATFORM_DIR=$(PLATFORM_DIR) LAYOUT_DIR=$(2) THREADS=$(THREADS) SDC_FILE=$(5) \
 	  BACKEND_HOOK=$(PNR_BACKEND_HOOK) PERIOD=$(4) VIEWS_DIR=$(3) VIEW_SDC=$(2)/views/$(TOP)_func_undriven.sdc \
 	  VIEW=$(1) $(PNR) $(PNR_LOG) $(2)/logs/views_$(1).log flow/views.tcl > /dev/null \
 	  || { tail -n 20 $(2)/logs/views_$(1).log; exit 1; }
 endef
 
-# $(call revision_views,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS)
+# $(call revision_views,LAYOUT_DIR,VIEWS_DIR,PERIOD_PS,SDC,SDC_FILES)
 # The timing models are written from the functional constraints without set_driving_cell,
 # which would count the port driver into every arc.
 define revision_views
-$(2)/$(TOP)_func.sdc $(2)/$(TOP).lef &: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED)
-	$$(call view_session,func,$(1),$(2),$(3))
+$(2)/$(TOP)_func.sdc $(2)/$(TOP).lef &: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED) $(5)
+	$$(call view_session,func,$(1),$(2),$(3),$(4))
 
-$(2)/$(TOP)_shift.sdc: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED)
-	$$(call view_session,shift,$(1),$(2),$(3))
+$(2)/$(TOP)_shift.sdc: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED) $(5)
+	$$(call view_session,shift,$(1),$(2),$(3),$(4))
 
 $(1)/views/$(TOP)_func_undriven.sdc: $(2)/$(TOP)_func.sdc
 	@mkdir -p $$(@D)
 	grep -v '^set_driving_cell' $$< > $$@
 
-$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED) $(1)/views/$(TOP)_func_undriven.sdc
-	$$(call view_session,$$*,$(1),$(2),$(3))
+$(2)/$(TOP)_%.lib $(2)/$(TOP)_%.spef: $(1)/final.odb flow/views.tcl $(BACKEND_SHARED) $(5) $(1)/views/$(TOP)_func_undriven.sdc
+	$$(call view_session,$$*,$(1),$(2),$(3),$(4))
 
 $(2)/$(TOP).v: $(1)/final.odb
 	@mkdir -p $$(@D)

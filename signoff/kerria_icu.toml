@@ -60,12 +60,12 @@ role = "fast"
 # corner model).
 [[mode]]
 name = "func"
-sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
+sdc = ["constraints/kerria_icu_reset.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "980" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
+sdc = ["constraints/kerria_icu_reset.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "980" }
 
 [power]

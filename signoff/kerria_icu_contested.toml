@@ -47,12 +47,12 @@ role = "fast"
 # corner model).
 [[mode]]
 name = "func"
-sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
+sdc = ["constraints/kerria_icu_reset.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "941" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kerria_icu.sdc", "constraints/sram_model.sdc"]
+sdc = ["constraints/kerria_icu_reset.sdc", "constraints/sram_model.sdc"]
 vars = { PERIOD = "941" }
 
 # Power and static drop at 0.941 ns, on the patched bench's workload

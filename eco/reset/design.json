@@ -77,7 +77,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/kerria_icu.sdc"
+      "constraints/kerria_icu_reset.sdc"
     ]
   },
   "goal": {
