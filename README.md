@@ -21,15 +21,26 @@ functional ECO on the routed production database that sets bit 27 of each
 combined candidate when another lane claimed the same segment. The speed
 grade runs the contested-flag revision at 1.125 GHz (0.889 ns), made from its
 routed database by timing ECO rounds, for systems with a shorter Level-1
-latency allotment.
+latency allotment. Every revision ends with the reset mend, a functional ECO
+on its routed database: each reset pin is sampled once, by a two-flop
+synchronizer on `s_axi_aclk` whose output the `clk` domain takes over timed
+paths, so that every flop of a domain takes a reset at one edge and a reset
+pulse acts in both domains or in neither (run r24).
 
 | revision | period | made from | by |
 |---|---|---|---|
 | netlist-freeze database | 0.941 ns (implementation) | the frozen RTL | the flow, synthesis to GDS (runs r03 to r07) |
-| base | 0.980 ns | a copy of the netlist-freeze database | two timing ECO rounds under the model (`make base`, run r20) |
-| production | 0.941 ns | a copy of the netlist-freeze database | two timing ECO rounds, the second under the model (`make eco`, runs r09 and r14) |
-| contested-flag | 0.941 ns | a copy of the routed production database | the functional ECO of the contested flag (`make contested`, runs r10 and r15) |
-| speed grade | 0.889 ns | a copy of the routed contested-flag database | three timing ECO rounds under the model (`make fast`, run r15) |
+| base | 0.980 ns | a copy of the netlist-freeze database | two timing ECO rounds under the model (run r20), then the reset mend (`make base`, run r24) |
+| production | 0.941 ns | a copy of the netlist-freeze database | two timing ECO rounds, the second under the model (runs r09 and r14), then the reset mend (`make eco`, run r24) |
+| contested-flag | 0.941 ns | a copy of the routed production database before the reset mend | the functional ECO of the contested flag (runs r10 and r15), then the reset mend (`make contested`, run r24) |
+| speed grade | 0.889 ns | a copy of the routed contested-flag database before the reset mend | three timing ECO rounds under the model (run r15), then the reset mend (`make fast`, run r24) |
+
+The reset mend (`flow/eco_reset.tcl`) runs the same way on each: the
+`s_axi_aclk` synchronizers keep their cells and change wires, and the `clk`
+synchronizers go with the tie cells, inverters and hold buffers that fed only
+them, 31 instances in each revision (25 removed, 6 reconnected). Its RTL and
+bench changes are patches in `eco/reset`, which make applies to copies of the
+frozen RTL and bench.
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: window SRAMs in the north band, pT SRAMs in the south band, the match array between">
 
@@ -39,7 +50,8 @@ edge, the match array between them, segment pins on the west edge and sorter
 outputs on the east edge. The base stepping adds 902 cells to it and swaps 6
 (run r20); production adds 374 buffers, 38 threshold swaps and 5 re-tapped
 SRAM clock buffers (runs r09 and r14), and the contested-flag revision 60
-cells more on production.
+cells more on production. The reset mend removes 25 cells from each revision
+(run r24).
 
 <img src="doc/images/base_changes.png" width="300" alt="Cells that the base stepping added (blue) and swapped (red), over the SRAMs">
 
@@ -58,12 +70,12 @@ the ten SRAMs. They sit on the match cells' carry chains in the middle of the
 die, on the window SRAMs' read paths below the north band, at the window
 SRAMs' clock pins, and on the counters' increment logic near the south band.
 
-**Status: release 1.4 is commit 19b1de5.** Its release run (r23) rebuilt
-all four revisions from a clean checkout, and each passed the whole sign-off
-with the release bars (SIGNOFF PASS) and the project's own checks: the base
-at 1.02 GHz, production at 1.0625 GHz, contested-flag at 1.0625 GHz and the
-speed grade at 1.125 GHz, all under the SRAM corner model. The release
-target now fails when any revision is not SIGNOFF PASS (run r21).
+**Status: every revision carries the reset mend, and each passed a whole
+sign-off run of its own on commit 950b9de (SIGNOFF PASS, run r24) and the
+project's own checks.** These runs wrote their figures to `runs/signoff.csv`
+(`--record`), which a run with the release bars cannot do, so the mended
+revisions have not had a release run from a clean checkout. The last release
+is 1.4, commit 19b1de5 (run r23), whose revisions lack the mend.
 
 The base stepping was made from the netlist-freeze database by two timing
 ECO rounds under the model, 913 instances in all (1.39%, run r20; see the
@@ -94,34 +106,34 @@ Open items and weaknesses of the bench are listed in
 
 ## Targets and results
 
-Each figure names its run and that run's commit. r23 is the release run of
-release 1.4 from a clean checkout of commit 19b1de5, with the release bars on
-all four revisions; r22 the DRC windows of the base and contested-flag GDS,
-r19 those of production and the speed grade, and r20 the base stepping.
-Figures marked (est.) rest on the 4 mW per SRAM that the specification gives
-for analysis. SRAM-bound paths rest on the corner model of the SRAM's typical
-view, and the worst setup path at SS is an SRAM read in every revision (r23).
+Each figure names its run and that run's commit. r24 is the whole sign-off
+run of each revision with the reset mend, on commit 950b9de in a working tree
+whose databases `make` had built, with `--record` and without the release
+bars, and the project's own checks of the same databases; r22 and r19 are
+the further DRC draws on release 1.4's GDS. Figures marked (est.) rest on
+the 4 mW per SRAM that the specification gives for analysis. SRAM-bound
+paths rest on the corner model of the SRAM's typical view.
 
 | target | limit | base, 0.980 ns | production, 0.941 ns | contested-flag, 0.941 ns | speed grade, 0.889 ns |
 |---|---|---|---|---|---|
-| bench, 12 runs on the RTL and both netlists | all pass | all pass, r23 (19b1de5) | all pass, r23 (19b1de5) | all pass with the patched bench, r23 (19b1de5) | all pass with the patched bench, r23 (19b1de5) |
-| throughput | at least 1.0 frame per cycle | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) | 1.0, r23 (19b1de5) |
-| latency, input pins to output pins | at most 10 cycles | 10, r23 (19b1de5) | 10, r23 (19b1de5) | 10, r23 (19b1de5) | 10, r23 (19b1de5) |
-| line and branch coverage | at least 90% | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) | 100%, 99.2%, r23 (19b1de5) |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r23 (19b1de5) | 29 of 30, 20 of 20, r23 (19b1de5) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r23 (19b1de5) | 29 of 30, 20 of 20, r23 (19b1de5) |
+| bench, 12 runs on the RTL and both netlists | all pass | all pass, r24 (950b9de) | all pass, r24 (950b9de) | all pass, r24 (950b9de) | all pass, r24 (950b9de) |
+| throughput | at least 1.0 frame per cycle | 1.0, r24 (950b9de) | 1.0, r24 (950b9de) | 1.0, r24 (950b9de) | 1.0, r24 (950b9de) |
+| latency, input pins to output pins | at most 10 cycles | 10, r24 (950b9de) | 10, r24 (950b9de) | 10, r24 (950b9de) | 10, r24 (950b9de) |
+| line and branch coverage | at least 90% | 100%, 99.2%, r24 (950b9de) | 100%, 99.2%, r24 (950b9de) | 100%, 99.2%, r24 (950b9de) | 100%, 99.2%, r24 (950b9de) |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20, r24 (950b9de) | 29 of 30, 20 of 20, r24 (950b9de) | 29 of 30, 20 of 20, and 7 of 7 planted in the new logic, r24 (950b9de) | 29 of 30, 20 of 20, r24 (950b9de) |
 | cell count at first synthesis | nearest 50,000 over LANES 4 to 6 | 54,114 at LANES = 5 (45,211 at 4), r01 (85b7eb4) | the same netlist | the same netlist | the same netlist |
 | starting utilization | 56% | 56.2%, r02 (1c70647) | the same floorplan | the same floorplan | the same floorplan |
-| outline | height 1.4 x width | 145.260 x 203.364 um, unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) | unchanged (frozen check), r23 (19b1de5) |
+| outline | height 1.4 x width | 145.260 x 203.364 um, unchanged (frozen check), r24 (950b9de) | unchanged (frozen check), r24 (950b9de) | unchanged (frozen check), r24 (950b9de) | unchanged (frozen check), r24 (950b9de) |
 | placed setup slack at 0.941 ns | within 5% of the period | +28.8 ps, r02 (1c70647) | the same placement | the same placement | the same placement |
-| setup, sign-off, both modes, SS/TT/FF | no negative slack | +12.9 ps, SRAM read, r23 (19b1de5); -13.9 ps on the netlist-freeze database under the model, r18 (e4f7042) and r21 (5c825ce) | +15.2 ps, SRAM read, r23 (19b1de5) | +15.2 ps, SRAM read, r23 (19b1de5) | +10.8 ps, SRAM read, r23 (19b1de5) |
-| hold, sign-off, both modes, SS/TT/FF | no negative slack | +12.5 ps at FF, r23 (19b1de5) | +10.7 ps at FF, r23 (19b1de5) | +9.1 ps at FF, r23 (19b1de5) | +10.6 ps at FF, r23 (19b1de5) |
-| SLVT share of cells | at most 35% | 0.6%, r23 own checks (19b1de5) | 0.6%, r23 own checks (19b1de5) | 0.6%, r23 own checks (19b1de5) | 1.1%, r23 own checks (19b1de5) |
-| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 23.5 ps, 45.8 ps, r23 (19b1de5) | 21.3 ps, 45.8 ps, r23 (19b1de5) | 21.3 ps, 45.8 ps, r23 (19b1de5) | 24.8 ps, 45.8 ps, r23 (19b1de5) |
-| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r23 (19b1de5); 247 of 315 windows in 20 draws (the whole run and 19 of the 28 seeds) and the other 68 by the kit's deck with no marker beyond the stock rules, r22 (19b1de5) | pass, r23 (19b1de5); 256 of 315 windows in 29 draws and the other 59 by the kit's deck with no marker beyond the stock rules, r19 (147dc27) | pass, r23 (19b1de5); 213 windows in 14 draws (the whole run and the 13 further seeds) and the other 102 by the kit's deck with no marker beyond the stock rules, r22 (19b1de5) | pass, r23 (19b1de5); 256 windows in 29 draws and the other 59 by the kit's deck, as for production, r19 (147dc27) |
-| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.55% (est.), r23 (19b1de5) | VDD 2.59%, VSS 2.59% (est.), r23 (19b1de5) | VDD 2.59%, VSS 2.59% (est.), r23 (19b1de5) | VDD 2.69%, VSS 2.66% (est.), r23 (19b1de5) |
-| power on the workload, TT | recorded | 121.7 mW (est.), r23 (19b1de5) | 124.8 mW (est.), r23 (19b1de5) | 124.8 mW (est.), r23 (19b1de5) | 129.9 mW (est.), r23 (19b1de5) |
-| touched instances | at most 4% of the start's instances (65,490 for base, production and contested-flag, 65,919 for the speed grade), fill and taps aside | 913 (1.39%) against the netlist-freeze database, r23 own checks (19b1de5) | 417 (0.64%) against the netlist-freeze database, r23 own checks (19b1de5) | 65 (0.10%) against production, r23 own checks (19b1de5) | 699 (1.06%) against contested-flag, 1,175 (1.79%) against the netlist-freeze database, r23 own checks (19b1de5) |
-| whole sign-off | SIGNOFF PASS | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (32 passed), r23 (19b1de5) | SIGNOFF PASS with the release bars (31 passed), r23 (19b1de5) |
+| setup, sign-off, both modes, SS/TT/FF | no negative slack | +12.9 ps, r24 (950b9de) | +15.2 ps, r24 (950b9de) | +15.2 ps, r24 (950b9de) | +10.8 ps, r24 (950b9de) |
+| hold, sign-off, both modes, SS/TT/FF | no negative slack | +12.5 ps, r24 (950b9de) | +10.7 ps, r24 (950b9de) | +9.4 ps, r24 (950b9de) | +10.6 ps, r24 (950b9de) |
+| SLVT share of cells | at most 35% | 0.6%, r24 own checks (950b9de) | 0.6%, r24 own checks (950b9de) | 0.6%, r24 own checks (950b9de) | 1.1%, r24 own checks (950b9de) |
+| clock tree | port registers within 5% of the period or 30 ps of the mean, slew at most 60 ps at TT | 23.9 ps, 45.8 ps, r24 (950b9de) | 21.7 ps, 45.8 ps, r24 (950b9de) | 21.7 ps, 45.8 ps, r24 (950b9de) | 25.1 ps, 45.8 ps, r24 (950b9de) |
+| DRC and LVS | no marker beyond a stock block's, no open or short | pass, r24 (950b9de), the whole run's draw of 63 windows; the further draws and the stand-in ran on release 1.4's GDS, r22 (19b1de5) | pass, r24 (950b9de), the whole run's draw; further draws on release 1.4's GDS, r19 (147dc27) | pass, r24 (950b9de), the whole run's draw; further draws on release 1.4's GDS, r22 (19b1de5) | pass, r24 (950b9de), the whole run's draw; further draws on release 1.4's GDS, r19 (147dc27) |
+| static IR drop, on the feed handed to the chip | at most 3% per rail | VDD 2.46%, VSS 2.55% (est.), r24 (950b9de) | VDD 2.59%, VSS 2.59% (est.), r24 (950b9de) | VDD 2.59%, VSS 2.59% (est.), r24 (950b9de) | VDD 2.69%, VSS 2.67% (est.), r24 (950b9de) |
+| power on the workload, TT | recorded | 121.7 mW (est.), r24 (950b9de) | 124.8 mW (est.), r24 (950b9de) | 124.8 mW (est.), r24 (950b9de) | 129.9 mW (est.), r24 (950b9de) |
+| touched instances | at most 4% of the start's instances (65,490 for base, production and contested-flag, 65,919 for the speed grade), fill and taps aside | 944 (1.44%) against the netlist-freeze database, of which 31 by the reset mend, r24 own checks (950b9de) | 448 (0.68%) against the netlist-freeze database, of which 31 by the reset mend, r24 own checks (950b9de) | 96 (0.15%) against production before the mend, of which 31 by the reset mend, r24 own checks (950b9de) | 730 (1.11%) against contested-flag before the mend, of which 31 by the reset mend, and 1,206 (1.84%) against the netlist-freeze database, r24 own checks (950b9de) |
+| whole sign-off | SIGNOFF PASS | SIGNOFF PASS (30 passed, no release bars), r24 (950b9de) | SIGNOFF PASS (30 passed, no release bars), r24 (950b9de) | SIGNOFF PASS (31 passed, no release bars), r24 (950b9de) | SIGNOFF PASS (30 passed, no release bars), r24 (950b9de) |
 
 ## What is closed and what is open
 
@@ -152,22 +164,39 @@ Closed:
   the netlist-freeze database under the model (run r21)
 - release 1.4: the release run from a clean checkout, with the release bars
   on all four revisions (run r23)
+- the reset mend: one plain two-flop synchronizer per reset pin on
+  `s_axi_aclk`, the RTL and bench patches, the functional ECO on every
+  revision, the bench's falls and pulses at several phases (which fail on
+  the frozen RTL), five equivalence proofs, the interface edges and review
+  row S1, and a whole sign-off of each revision (run r24)
+- the interface specification's open points: the edge at which a frame
+  first sees a new LOAD, refused accesses, the spacing of a write and a read
+  handshaked together, half writes at a reset, the edges of BUSY and
+  LOAD_READY, and the clk edge whose value a register read returns
 
 Open:
 
+- The mended revisions have had whole sign-off runs that recorded their
+  figures, but no release run with the release bars from a clean checkout.
+- An `s_axi_aresetn` pulse that only one `s_axi_aclk` edge samples is below
+  the interface's two: an access that a master starts at the first edge after
+  it is taken and dropped without a response (`axi_reset_one_edge`). Gating
+  the readies with the synchronizer's output would take such a pulse.
 - The sign-off DRC deck draws its windows by their content and never reaches
-  those over the SRAMs. On the base stepping the whole run and 19 of the
-  listing's 28 seeds checked 247 of the 315 windows (the other 9 seeds were
-  not run), on contested-flag the whole run and the 13 further seeds checked
-  213 (its first 15 seeds, drawn on the same GDS in run r17, were not drawn
-  again), and on production and the speed grade 29 draws checked 256, as
-  many as the 80 draws listed on release 1.2's speed grade reached. The
-  project's own run of the kit's deck stood in for the other 68, 102 or 59
-  windows, with no marker beyond the stock rules (runs r19 and r22). That
-  stand-in is not the sign-off command's check (`drc_window_coverage`).
-- Hold at FF keeps +12.5 ps (base), +10.7 ps (production), +9.1 ps
+  those over the SRAMs. On each mended GDS only the whole run's draw of 63
+  windows ran (run r24). The further draws and the stand-in ran on release
+  1.4's GDS, from which the mended ones differ in 10 rewired nets and 25
+  removed cells with their nets, whose places took fill (`make
+  reset-changes`): there the base's whole run and 19 of the listing's 28
+  seeds checked 247 of the 315 windows, contested-flag's whole run and 13
+  further seeds 213, and 29 draws 256 on production and the speed grade, and
+  the project's own run of the kit's deck passed the other 68, 102 or 59
+  with no marker beyond the stock rules (runs r19 and r22). That stand-in is
+  not the sign-off command's check, and neither it nor the further draws were
+  run again on the mended GDS (`drc_window_coverage`).
+- Hold at FF keeps +12.5 ps (base), +10.7 ps (production), +9.4 ps
   (contested-flag) and +10.6 ps (speed grade) in sign-off's timing (run
-  r23). The contested-flag revision keeps endpoints under the 10 ps that the
+  r24). The contested-flag revision keeps endpoints under the 10 ps that the
   flow repairs to, since its stage repairs no hold (`hold_margin_ff`). The
   sign-off limit is zero.
 - The timing rounds' clock lever leaves out the load that a moved buffer
@@ -193,13 +222,14 @@ Open:
 | `make synth`, `make floorplan`, `make pdn`, `make place` | the flow stage by stage; each reruns only when its inputs' content changes |
 | `make equiv NETLIST=FILE` | proves a netlist equal to the RTL |
 | `make cts`, `make route`, `make finish` | clock trees, routing, fill, GDS, picture and bump list of the netlist-freeze database, which every revision is made from |
-| `make base`, `make base-survey`, `make base-own` | the base revision: ECO rounds (`flow/eco_timing.tcl`) under the model on a copy of the netlist-freeze database, the timing survey of its start and rounds at 0.980 ns, and its own checks with the touched count (`make check-touched-base`) |
-| `make views` | the base revision's hand-off views in `build/views`, from its stepping: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
-| `make eco`, `make eco-views` | the production revision: ECO rounds on a copy of the netlist-freeze database (round 2 by `flow/eco_timing.tcl` under the model), and its hand-off views in `build/eco/views` |
-| `make check-touched` | counts the instances that production's ECO rounds touched, against the netlist-freeze database |
-| `make contested`, `make contested-views` | the contested-flag revision: the patched RTL and bench in `build/contested/source`, the gate-level patch and the ECO stage on a copy of the routed production database, and its hand-off views in `build/contested/views` |
+| `make base`, `make base-survey`, `make base-own` | the base revision: ECO rounds (`flow/eco_timing.tcl`) under the model on a copy of the netlist-freeze database and the reset mend, the timing survey of its start and rounds at 0.980 ns, and its own checks with the touched count (`make check-touched-base`) and the equivalence proof against the RTL with the reset patch (`make equiv-base`) |
+| `make views` | the base revision's hand-off views in `build/views`: GDS, LEF, Liberty and SPEF per corner, netlist, SDC per mode |
+| `make eco`, `make eco-views` | the production revision: ECO rounds on a copy of the netlist-freeze database (round 2 by `flow/eco_timing.tcl` under the model) and the reset mend, and its hand-off views in `build/eco/views` |
+| `make check-touched`, `make equiv-eco` | counts the instances that production's ECO rounds and the reset mend touched, against the netlist-freeze database, and those of the mend alone; proves production equal to the RTL with the reset patch |
+| `make reset-source` | the frozen RTL and bench with the reset mend's patches, in `build/reset/source` |
+| `make contested`, `make contested-views` | the contested-flag revision: the RTL and bench with the flag's and the reset mend's patches in `build/contested/source`, the gate-level patch and the ECO stage on a copy of the routed production database, the reset mend, and its hand-off views in `build/contested/views` |
 | `make contested-own` | the own checks of the contested-flag revision, with both equivalence proofs (`make equiv-contested`, `make equiv-confined`) and its touched count against production (`make check-touched-contested`) |
-| `make fast`, `make fast-views`, `make fast-survey` | the speed grade: ECO rounds (`flow/eco_timing.tcl`) on a copy of the routed contested-flag database, its hand-off views in `build/fast/views`, and the timing survey of each round at 0.889 ns under the model (failing endpoints by class, histogram, worst paths, SRAM clock arrivals) |
+| `make fast`, `make fast-views`, `make fast-survey` | the speed grade: ECO rounds (`flow/eco_timing.tcl`) on a copy of the routed contested-flag database and the reset mend, its hand-off views in `build/fast/views`, and the timing survey of each round at 0.889 ns under the model (failing endpoints by class, histogram, worst paths, SRAM clock arrivals) |
 | `make fast-own` | the own checks of the speed grade, with its touched count against the contested-flag database and the base (`make check-touched-fast`, `make check-touched-fast-base`) and the equivalence proof (`make equiv-fast`) |
 | `make drc-seeds`, `make drc-seeds-eco`, `make drc-seeds-contested`, `make drc-seeds-fast` | 28 more draws of the sign-off DRC windows on a revision's GDS, side by side with `DRC_PARALLEL` and `DRC_JOBS`, or those named in `DRC_DRAW`, and the windows covered |
 | `make drc-undrawn`, `make drc-undrawn-eco`, `make drc-undrawn-contested`, `make drc-undrawn-fast`, `make drc-undrawn-selftest` | the kit's DRC deck on a revision's windows that no sign-off draw of the same layout reached, judged against the rules of the drawn windows, and its broken and stale cases |
@@ -212,6 +242,40 @@ needs the installed sign-off command `signoff`, OpenROAD, Yosys, Verilator,
 KLayout and the ASAP7 platform of OpenROAD-flow-scripts at `$FLOW_HOME`, plus
 the synthesis, layout, simulation and equivalence tools described in
 `tools/README.rst`.
+
+## Since release 1.4: the reset mend
+
+The frozen reset synchronizers cleared on the fall of their pin, so the
+reset reached synchronous logic unsynchronized, and flops of one domain could
+take an assertion at different edges: an accepted AXI access answered twice
+or never, or a frame with some fields cleared. The mend, in every revision:
+
+- Each reset pin is sampled once, by two flops without asynchronous clear on
+  `s_axi_aclk`, and the `clk` domain takes the synchronizer's output over
+  timed paths. The `clk` logic acts one `clk` edge before the AXI logic, with
+  no `s_axi_aclk` edge between, so a pulse acts in both domains or in
+  neither. One synchronizer per pin and domain, and one per pin on `clk`,
+  were tried first and let the AXI slave answer a cut access OKAY with stale
+  data (run r24).
+- `eco/reset/rtl.patch` and `eco/reset/tb.patch` change copies of the frozen
+  RTL and bench. The bench gains falls of either pin at six phases with
+  accesses in flight, half writes and pulses, which fail on the frozen RTL.
+- `flow/eco_reset.tcl` is the last stage of every revision on a copy of its
+  routed database: 31 instances touched (25 removed, 6 reconnected), no cell
+  added or moved. The stage's starting databases are release 1.4's, byte for
+  byte.
+- Every routed netlist is proved equivalent to the patched RTL, and the
+  mended revisions are signed off with `constraints/kerria_icu_reset.sdc`,
+  which drops the two exceptions of `s_axi_aresetn` towards `clk` that the
+  removed synchronizer needed.
+- The interface specification gives the new edges: `out_*` 0 from the `clk`
+  edge after the second `s_axi_aclk` edge after `rst_n` falls, the readies'
+  fall and the SLVERR answers at the third, and frames accepted again from
+  the `clk` edge after the second `s_axi_aclk` edge after the rise.
+  `s_axi_aresetn` must be sampled low at two edges.
+
+Views and netlists of release 1.4 and earlier lack the mend and must not be
+mixed with the mended ones.
 
 ## Release 1.4
 
