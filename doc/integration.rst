@@ -155,14 +155,14 @@ Resets
 ``rst_n`` and ``s_axi_aresetn`` are active low and may fall or rise at any
 moment. Each is synchronized inside, once, on ``s_axi_aclk``, so neither edge
 needs an external synchronizer. A low pulse acts in both clock domains if an
-``s_axi_aclk`` edge samples it and in neither otherwise. ``s_axi_aresetn``
-must stay low for longer than two ``s_axi_aclk`` periods plus the
-synchronizer's setup and hold time, because an AXI master may restart at the
-first edge after it rises. Changing a reset within its input budget makes the
-edges at which it acts, the first accepted frame and the first AXI handshake
-exact. Either reset may be applied alone, with the outcome given in the
-interface specification. The tables are not reset and must be loaded by
-software after power-up.
+``s_axi_aclk`` edge samples it and in neither otherwise. Each pin must stay
+low for longer than three ``s_axi_aclk`` periods plus the synchronizer's setup
+and hold time, so that three ``s_axi_aclk`` edges sample it low, because the
+block's AXI logic acts at the third edge after the fall. Changing a reset
+within its input budget makes the edges at which it acts, the first accepted
+frame and the first AXI handshake exact. Either reset may be applied alone,
+with the outcome given in the interface specification. The tables are not
+reset and must be loaded by software after power-up.
 
 Scan
 ====

@@ -152,25 +152,25 @@ the access latency table).
 
 .. table:: Access latency
 
-   ======================================================================== =========================
-   access or event                                                          rising edge
-   ======================================================================== =========================
-   register write or refused access, last of AW and W handshakes to BVALID  3rd ``s_axi_aclk`` edge
-   register read or refused access, AR handshake to ``RVALID``              3rd ``s_axi_aclk`` edge
-   table write, last of AW and W handshakes to ``BVALID``                   4th ``s_axi_aclk`` edge
-   table read, AR handshake to ``RVALID``                                   4th ``s_axi_aclk`` edge
-   CTRL or counter write, handshake to the edge at which it applies         4th ``clk`` edge
-   table write, handshake to the edge at which every copy is written        8th ``clk`` edge
-   register read, handshake to the edge after which its value is taken      3rd ``clk`` edge
-   frame at the pins in cycle 0 to its DROP_COUNT increment                 ``clk`` edge 3
-   frame at the pins in cycle 0 to its BEYOND and CONFLICT increments       ``clk`` edge 9
-   ======================================================================== =========================
+   ============================================================================================================== =========================
+   access or event                                                                                                rising edge
+   ============================================================================================================== =========================
+   register write or refused access, last of AW and W handshakes to BVALID                                        3rd ``s_axi_aclk`` edge
+   register read or refused access, AR handshake to ``RVALID``                                                    3rd ``s_axi_aclk`` edge
+   table write, last of AW and W handshakes to ``BVALID``                                                         4th ``s_axi_aclk`` edge
+   table read, AR handshake to ``RVALID``                                                                         4th ``s_axi_aclk`` edge
+   CTRL or counter write, handshake to the edge at which it applies                                               4th ``clk`` edge
+   table write, handshake to the edge at which every copy is written                                              8th ``clk`` edge
+   register read or table access, handshake to the edge after which the register's value or LOAD_READY is taken   3rd ``clk`` edge
+   frame at the pins in cycle 0 to its DROP_COUNT increment                                                       ``clk`` edge 3
+   frame at the pins in cycle 0 to its BEYOND and CONFLICT increments                                             ``clk`` edge 9
+   ============================================================================================================== =========================
 
 Edges are counted from the handshake edge, which is also a ``clk`` edge. The
-register read row holds when no other access is in service. A refused access
-is one that is answered SLVERR or DECERR without reaching a table: a table
-access while LOAD_READY = 0, a table read with READ_LANE >= ``LANES``, and any
-unmapped address. A channel's ready rises again at the edge of its response
+row of register reads and table accesses holds when no other access is in
+service. A refused access is one that is answered SLVERR or DECERR without
+reaching a table: a table access while LOAD_READY = 0, a table read with
+READ_LANE >= ``LANES``, and any unmapped address. A channel's ready rises again at the edge of its response
 handshake. When a write and a read are handshaked at the same edge, the
 write's response comes first and the read's follows two ``s_axi_aclk`` edges
 after it when the read is a register read or refused, three when it is a table
@@ -276,7 +276,8 @@ Where requests meet
    * - table write or read while LOAD_READY = 0
      - SLVERR, no effect, read data 0. This includes the time after LOAD = 1 is
        written and before the pipeline has drained, and the time after
-       LOAD = 0.
+       LOAD = 0. The edge after which LOAD_READY is taken is given in the
+       access latency table.
    * - partial ``WSTRB`` on CTRL
      - ``WSTRB[0]`` updates LOAD and ``WSTRB[1]`` updates READ_LANE. Other
        strobes change nothing. The response is OKAY.
@@ -310,13 +311,15 @@ Where requests meet
        the second ``s_axi_aclk`` edge after ``rst_n`` falls until the first
        frame accepted after the reset comes out.
    * - ``rst_n`` alone, accepted AXI accesses
-     - Each access accepted and not yet answered is answered once with SLVERR
-       (read data 0). The answer rises at the third ``s_axi_aclk`` edge after
-       ``rst_n`` falls, without waiting for the reset to end. A table write may
-       or may not have taken effect. A write counts as accepted once both AW
-       and W are taken, so a write of which only one half was taken before the
-       reset has its other half taken after the reset and is then served
-       normally.
+     - Each accepted access that is not answered by the second
+       ``s_axi_aclk`` edge after ``rst_n`` falls is answered once with SLVERR
+       (read data 0) at the third, without waiting for the reset to end. An
+       answer that rises at the first or second edge is the access's own,
+       because the ``clk`` logic acts only at the ``clk`` edge after the
+       second. A table write answered with SLVERR may or may not have taken
+       effect. A write counts as accepted once both AW and W are taken, so a
+       write of which only one half was taken before the reset has its other
+       half taken after the reset and is then served normally.
    * - ``rst_n`` alone, presented responses
      - A response already presented (``BVALID`` or ``RVALID`` high) stays and
        completes normally.
@@ -348,10 +351,10 @@ Where requests meet
 
 Reset edges are counted from the fall or the rise of the pin. Both pins are
 sampled on ``s_axi_aclk``, and a low pulse acts in both domains if an
-``s_axi_aclk`` edge samples it and in neither otherwise. ``s_axi_aresetn``
-must be sampled low at two edges at least. After a pulse that only one edge
-samples, the readies are still high at the second edge after the rise, so an
-access that a master starts at the first edge after the rise can be taken
-there and dropped without a response. The counts are exact when the pin
-changes within its input budget. A change within the synchronizer's setup and
-hold window of an ``s_axi_aclk`` edge may add one ``s_axi_aclk`` edge.
+``s_axi_aclk`` edge samples it and in neither otherwise. Each pin must be
+sampled low at three ``s_axi_aclk`` edges at least, because the AXI logic acts
+at the third edge after the fall. A pin held low for longer than three
+``s_axi_aclk`` periods plus the synchronizer's setup and hold time is sure to
+meet this. The counts are exact when the pin changes within its input budget.
+A change within the synchronizer's setup and hold window of an ``s_axi_aclk``
+edge may add one ``s_axi_aclk`` edge.

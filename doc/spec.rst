@@ -355,10 +355,12 @@ answer. Both ends of every toggle pair are held at 0 while either reset is
 active, so a reset of one domain alone can neither replay nor invent a
 command (design review R2). Release works the same way, the ``clk`` logic
 first. A low pulse acts in both domains if an ``s_axi_aclk`` edge samples it,
-and in neither otherwise. One longer than an ``s_axi_aclk`` period plus the
-synchronizer's setup and hold time is sure to act. ``s_axi_aresetn`` must be
-sampled low at two edges, since the AXI master restarts when the pin rises
-while the slave's readies, registered before the reset acts, are still high.
+and in neither otherwise. Each pin must be sampled low at three
+``s_axi_aclk`` edges at least, because the AXI logic acts at the third edge
+after the fall. Holding it low for longer than three ``s_axi_aclk`` periods
+plus the synchronizer's setup and hold time is enough. After a pulse that
+fewer edges sample, the registered readies, and a response already presented,
+can still be high at the first edges after the rise.
 
 ``test_mode`` = 1 bypasses the synchronizers (the output follows the pin).
 Logic behind them uses synchronous reset, because ASAP7 scan flops have none,

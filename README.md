@@ -173,15 +173,20 @@ Closed:
   first sees a new LOAD, refused accesses, the spacing of a write and a read
   handshaked together, half writes at a reset, the edges of BUSY and
   LOAD_READY, and the clk edge whose value a register read returns
+- the reset rules after the mend: three `s_axi_aclk` edges at least for a
+  reset of either pin, the answers that rise before the AXI logic acts on
+  `rst_n`, and the edge after which a table access takes LOAD_READY
 
 Open:
 
 - The mended revisions have had whole sign-off runs that recorded their
   figures, but no release run with the release bars from a clean checkout.
 - An `s_axi_aresetn` pulse that only one `s_axi_aclk` edge samples is below
-  the interface's two: an access that a master starts at the first edge after
-  it is taken and dropped without a response (`axi_reset_one_edge`). Gating
-  the readies with the synchronizer's output would take such a pulse.
+  the three edges that the interface asks of each reset pin. The bench's
+  cases of such pulses expect the outcome of a long reset and fail: an access
+  that a master starts at the first edge after the pulse is taken and dropped
+  without a response (`axi_reset_one_edge`). Gating the readies with the
+  synchronizer's output would take such a pulse.
 - The sign-off DRC deck draws its windows by their content and never reaches
   those over the SRAMs. On each mended GDS only the whole run's draw of 63
   windows ran (run r24). The further draws and the stand-in ran on release
@@ -272,7 +277,7 @@ or never, or a frame with some fields cleared. The mend, in every revision:
   edge after the second `s_axi_aclk` edge after `rst_n` falls, the readies'
   fall and the SLVERR answers at the third, and frames accepted again from
   the `clk` edge after the second `s_axi_aclk` edge after the rise.
-  `s_axi_aresetn` must be sampled low at two edges.
+  Each reset pin must be sampled low at three `s_axi_aclk` edges at least.
 
 Views and netlists of release 1.4 and earlier lack the mend and must not be
 mixed with the mended ones.
