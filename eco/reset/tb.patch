@@ -851,9 +851,9 @@
 +
 +    // Pulses inside either half of an AXI cycle, across the clk edge between two AXI edges, across one AXI
 +    // edge and across two. The last command before a pulse is a counter write, which frames then count
-+    // on from, so that a replay of it would show. An s_axi_aresetn pulse across one AXI edge only is
-+    // below the specified two, and a master that restarts at once can lose an access to it; those
-+    // cases run with +axi_reset_one_edge alone.
++    // on from, so that a replay of it would show. Every one is shorter than the specified three AXI
++    // edges. A master that restarts at once can lose an access to an s_axi_aresetn pulse across one
++    // AXI edge only, so those cases run with +axi_reset_one_edge alone.
 +    task automatic run_reset_pulses(bit axi_pin, profile_t p);
 +      real falls [9];
 +      real rises [9];
