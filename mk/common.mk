@@ -19,3 +19,30 @@ endef
 LAYOUT_SDC_SET := constraints/axi_ports.sdc constraints/clocks.sdc constraints/core_ports.sdc \
 	constraints/derates.sdc constraints/electrical.sdc constraints/kerria_icu.sdc constraints/modes.sdc
 SRAM_MODEL_SDC := constraints/sram_model.sdc
+
+# $(call patched_source,NAME,PATCHES): the frozen RTL and bench, copied to $(BUILD)/NAME/source
+# and patched there (make NAME-source), and the patched RTL synthesized as the base was, into
+# $(BUILD)/NAME/synth
+define patched_source
+$$(eval $$(call content_stamp,$(1)_source,$(SYNTH_RTL) $(sort $(wildcard tb/*.sv)) $(2)))
+
+$(BUILD)/$(1)/source/patched: $(BUILD)/stamp/$(1)_source.sum
+	@rm -rf $$(@D)
+	@mkdir -p $$(@D)
+	cp -r rtl tb $$(@D)/
+	for patch in $(2); do patch -s -p1 --no-backup-if-mismatch -d $$(@D) < $$$$patch || exit 1; done
+	@touch $$@
+
+$(1)-source: $(BUILD)/$(1)/source/patched
+
+STAMP_VARS_$(1)_synth := TOP LANES PERIOD_PS
+$$(eval $$(call content_stamp,$(1)_synth,$(addprefix $(BUILD)/$(1)/source/,$(SYNTH_RTL)) tools/synth.tcl \
+	$(LAYOUT_SDC_SET)))
+$(BUILD)/stamp/$(1)_synth.sum: $(BUILD)/$(1)/source/patched
+
+$(BUILD)/$(1)/synth/$(TOP).v: private SYNTH_DIR := $(BUILD)/$(1)/synth
+$(BUILD)/$(1)/synth/$(TOP).v: private SYNTH_RTL := $(addprefix $(BUILD)/$(1)/source/,$(SYNTH_RTL))
+$(BUILD)/$(1)/synth/$(TOP).v: $(BUILD)/stamp/$(1)_synth.sum
+	@mkdir -p $$(SYNTH_DIR)
+	$$(SYNTH_COMMAND)
+endef

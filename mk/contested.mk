@@ -13,31 +13,11 @@ CONTESTED_LAYOUT := $(CONTESTED_DIR)/layout
 CONTESTED_RELEASE := $(CONTESTED_DIR)/reset
 CONTESTED_VIEWS_DIR := $(CONTESTED_DIR)/views
 
-# Frozen RTL and bench, copied and patched
-$(eval $(call content_stamp,contested_source,$(SYNTH_RTL) $(sort $(wildcard tb/*.sv)) $(CONTESTED_PATCHES)))
-
-$(CONTESTED_SOURCE)/patched: $(BUILD)/stamp/contested_source.sum
-	@rm -rf $(CONTESTED_SOURCE)
-	@mkdir -p $(CONTESTED_SOURCE)
-	cp -r rtl tb $(CONTESTED_SOURCE)/
-	for patch in $(CONTESTED_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(CONTESTED_SOURCE) < $$patch || exit 1; done
-	@touch $@
-
-contested-source: $(CONTESTED_SOURCE)/patched
-
-# The patched RTL, synthesized as the base was: sign-off's equivalence reference
+# Frozen RTL and bench, copied and patched, and the patched RTL synthesized: sign-off's
+# equivalence reference
 CONTESTED_SYNTH_DIR := $(CONTESTED_DIR)/synth
 CONTESTED_SYNTH := $(CONTESTED_SYNTH_DIR)/$(TOP).v
-
-STAMP_VARS_contested_synth := TOP LANES PERIOD_PS
-$(eval $(call content_stamp,contested_synth,$(CONTESTED_RTL) tools/synth.tcl $(LAYOUT_SDC_SET)))
-$(BUILD)/stamp/contested_synth.sum: $(CONTESTED_SOURCE)/patched
-
-$(CONTESTED_SYNTH): private SYNTH_DIR := $(CONTESTED_SYNTH_DIR)
-$(CONTESTED_SYNTH): private SYNTH_RTL := $(CONTESTED_RTL)
-$(CONTESTED_SYNTH): $(BUILD)/stamp/contested_synth.sum
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_COMMAND)
+$(eval $(call patched_source,contested,$(CONTESTED_PATCHES)))
 
 # Gate-level patch, from the production netlist
 $(CONTESTED_DIR)/patch.tcl: $(ECO_FINAL)/final.odb flow/contested_patch.py flow/netsim.py

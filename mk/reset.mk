@@ -14,36 +14,16 @@ RESET_DIR := $(BUILD)/reset
 RESET_SOURCE := $(RESET_DIR)/source
 RESET_RTL := $(addprefix $(RESET_SOURCE)/,$(SYNTH_RTL))
 
-# Frozen RTL and bench, copied and patched
-$(eval $(call content_stamp,reset_source,$(SYNTH_RTL) $(sort $(wildcard tb/*.sv)) $(RESET_PATCHES)))
-
-$(RESET_SOURCE)/patched: $(BUILD)/stamp/reset_source.sum
-	@rm -rf $(RESET_SOURCE)
-	@mkdir -p $(RESET_SOURCE)
-	cp -r rtl tb $(RESET_SOURCE)/
-	for patch in $(RESET_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(RESET_SOURCE) < $$patch || exit 1; done
-	@touch $@
-
-reset-source: $(RESET_SOURCE)/patched
-
-# The patched RTL, synthesized as the base was: the equivalence reference of base and production
+# Frozen RTL and bench, copied and patched, and the patched RTL synthesized: the equivalence
+# reference of base and production
 RESET_SYNTH_DIR := $(RESET_DIR)/synth
 RESET_SYNTH := $(RESET_SYNTH_DIR)/$(TOP).v
-
-STAMP_VARS_reset_synth := TOP LANES PERIOD_PS
-$(eval $(call content_stamp,reset_synth,$(RESET_RTL) tools/synth.tcl $(LAYOUT_SDC_SET)))
-$(BUILD)/stamp/reset_synth.sum: $(RESET_SOURCE)/patched
-
-$(RESET_SYNTH): private SYNTH_DIR := $(RESET_SYNTH_DIR)
-$(RESET_SYNTH): private SYNTH_RTL := $(RESET_RTL)
-$(RESET_SYNTH): $(BUILD)/stamp/reset_synth.sum
-	@mkdir -p $(SYNTH_DIR)
-	$(SYNTH_COMMAND)
+$(eval $(call patched_source,reset,$(RESET_PATCHES)))
 
 # $(call reset_stage,NAME,FROM,TO,PERIOD_PS): the ECO on a copy of the routed database in FROM
 define reset_stage
 STAMP_VARS_$(1) := PLATFORM_DIR
-$(eval $(call content_stamp,$(1),$(2)/final.odb $(BACKEND_SHARED) flow/eco_common.tcl flow/eco_reset.tcl))
+$$(eval $$(call content_stamp,$(1),$(2)/final.odb $(BACKEND_SHARED) flow/eco_common.tcl flow/eco_reset.tcl))
 $(BUILD)/stamp/$(1).sum: $(2)/final.odb
 
 $(3)/final.odb: $(BUILD)/stamp/$(1).sum
