@@ -74,6 +74,7 @@ named in the first column.
    r23_release_1_4        19b1de5 sign-off (P) +15.2  0      +10.7   n/a       0   65,854 9,774
    r23_release_1_4        19b1de5 sign-off (C) +15.2  0      +9.1    n/a       0   65,909 9,782
    r23_release_1_4        19b1de5 sign-off (F) +10.8  0      +10.6   n/a       0   66,250 9,807
+   r24_reset_mend         1e523ba sign-off     n/a    n/a    n/a     n/a       0   66,357 9,809
    r24_reset_mend         950b9de sign-off     +12.9  0      +12.5   n/a       0   66,357 9,809
    r24_reset_mend         950b9de sign-off (P) +15.2  0      +10.7   n/a       0   65,829 9,771
    r24_reset_mend         950b9de sign-off (C) +15.2  0      +9.4    n/a       0   65,884 9,779
@@ -99,7 +100,7 @@ rounds 1 and 2 as built, and the timing (B) and timing (B2) rows sign-off's
 timing of them (``--only slack,electrical,frozen``, and clocks for round 2),
 all at 0.980 ns. The sign-off (M) row of r21 is the whole run with the release
 bars on the netlist-freeze database under the model, which ended SIGNOFF FAIL.
-From r23 on, an unmarked sign-off row is the base stepping. The sign-off rows of r24 are whole runs with ``--record`` and without the release bars, of the revisions with the reset mend. The DRC rows of
+From r23 on, an unmarked sign-off row is the base stepping. The sign-off rows of r24 are whole runs with ``--record`` and without the release bars, of the revisions with the reset mend. The r24 row on commit 1e523ba is the base's first whole run, which ended SIGNOFF FAIL on the exceptions check alone; its slack and hold figures were overwritten by the rerun into the same folder and are not given. The DRC rows of
 r17, r19 and r22 are the further sign-off draws of the DRC windows and the
 kit's deck on the windows that no draw reached, on the revision marked, (B)
 being the base stepping. The ECO (C) row of r15 is the contested-flag stage's
